@@ -1,0 +1,168 @@
+// ============================================================================
+// mca_gather.sv : response gather from banks onto four lanes
+// ============================================================================
+module mca_gather
+  import mca_pkg::*;
+#(
+  parameter int NUM_BANKS = 16
+) (
+  input  logic                                     clk,
+  input  logic                                     reset,
+  input  logic                                     scan_en,
+
+  input  logic      [NUM_BANKS-1:0][NUM_RSP_LANES-1:0] head_valid,
+  input  response_t [NUM_BANKS-1:0][NUM_RSP_LANES-1:0] head,
+  output logic      [NUM_BANKS-1:0][NUM_RSP_LANES-1:0] head_pop,
+
+  output logic      [NUM_RSP_LANES-1:0]            rsp_valid,
+  output logic      [NUM_RSP_LANES*RSP_BITS-1:0]   rsp_data,
+  input  logic      [NUM_RSP_LANES-1:0]            rsp_ready
+);
+
+  localparam int BANK_BITS = $clog2(NUM_BANKS);
+
+  for (genvar lane = 0; lane < NUM_RSP_LANES; lane++) begin : gen_lane
+
+    // -------------------------------------------------------------------------
+    // G0: round-robin grant
+    // -------------------------------------------------------------------------
+    logic [NUM_BANKS-1:0]   request;
+    logic [NUM_BANKS-1:0]   grant;
+    logic [NUM_BANKS-1:0]   grant_q;
+    logic [BANK_BITS-1:0]   grant_bank_q;
+    logic                   grant_valid_q;
+    logic [NUM_BANKS-1:0]   last_grant;
+    logic [NUM_BANKS-1:0]   above_last;
+    logic [NUM_BANKS-1:0]   request_high;
+    logic [NUM_BANKS-1:0]   pick_high;
+    logic [NUM_BANKS-1:0]   pick_any;
+    logic                   has_room;
+    logic [1:0]             occupancy;
+    logic                   draining;
+
+    // A bank granted at the last edge still shows the entry it pops now
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_request
+      assign request[b] = head_valid[b][lane] & ~grant_q[b];
+    end
+
+    // Banks above the last grant first, then from bank 0
+    assign above_last   = ~(last_grant | (last_grant - 1'b1));
+    assign request_high = request & above_last;
+    assign pick_high    = request_high & ~(request_high - 1'b1);
+    assign pick_any     = request & ~(request - 1'b1);
+
+    // The output queue has two places, and the grant lands one edge later
+    assign draining  = rsp_valid[lane] & rsp_ready[lane];
+    assign has_room  = ({1'b0, occupancy} + {2'b00, grant_valid_q} - {2'b00, draining}) <= 3'd1;
+    assign grant     = has_room ? ((|request_high) ? pick_high : pick_any) : '0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        grant_q       <= '0;
+        grant_valid_q <= 1'b0;
+        last_grant    <= '0;
+      end else begin
+        grant_q       <= grant;
+        grant_valid_q <= |grant;
+        if (|grant) begin
+          last_grant  <= grant;
+        end
+      end
+    end
+
+    always_comb begin
+      grant_bank_q = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (grant_q[b]) begin
+          grant_bank_q = BANK_BITS'(b);
+        end
+      end
+    end
+
+    for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_pop
+      assign head_pop[b][lane] = grant_q[b];
+    end
+
+    // -------------------------------------------------------------------------
+    // G1: output register and skid entry
+    // -------------------------------------------------------------------------
+    logic [RSP_BITS-1:0] incoming;
+    logic [RSP_BITS-1:0] out_data;
+    logic [RSP_BITS-1:0] skid_data;
+    logic                out_valid;
+    logic                skid_valid;
+    logic                out_load;
+    logic                skid_load;
+    logic                out_from_skid;
+    logic                out_clk;
+    logic                skid_clk;
+
+    assign incoming = response_word(head[grant_bank_q][lane]);
+
+    assign out_from_skid = skid_valid;
+    assign out_load      = grant_valid_q ? (~out_valid | draining | skid_valid) : (draining & skid_valid);
+    assign skid_load     = grant_valid_q & out_valid & ~(draining & ~skid_valid);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        out_valid  <= 1'b0;
+        skid_valid <= 1'b0;
+      end else begin
+        case ({grant_valid_q, draining})
+          2'b00: begin
+          end
+          2'b01: begin
+            out_valid  <= skid_valid;
+            skid_valid <= 1'b0;
+          end
+          2'b10: begin
+            out_valid  <= 1'b1;
+            skid_valid <= out_valid;
+          end
+          2'b11: begin
+            out_valid  <= 1'b1;
+            skid_valid <= skid_valid;
+          end
+        endcase
+      end
+    end
+
+    mca_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (out_load),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    mca_clock_gate u_skid_gate (
+      .clk       (clk),
+      .enable    (skid_load),
+      .scan_en   (scan_en),
+      .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data <= out_from_skid ? skid_data : incoming;
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_data <= incoming;
+    end
+
+    assign rsp_valid[lane]                        = out_valid;
+    assign rsp_data[lane*RSP_BITS +: RSP_BITS]    = out_data;
+
+    // The skid entry is used only behind a full output register
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!(skid_valid && !out_valid)) else $error("gather lane %0d: skid entry without output", lane);
+        assert (!(grant_valid_q && skid_valid && !draining)) else $error("gather lane %0d: output queue overflow", lane);
+      end
+    end
+
+    // Occupancy of the output queue
+    assign occupancy = {1'b0, out_valid} + {1'b0, skid_valid};
+
+  end
+
+endmodule
