@@ -1,0 +1,188 @@
+==========================
+Korhogo-MCA design review
+==========================
+
+1 First review
+==============
+
+The architecture was reviewed before any design work, against the
+requirements alone, by working concrete cases through it. Each finding
+below gives its failing case, its severity, the fix now in Korhogo-MCA
+specification or the reason for none, and the test or run that covers it.
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - A broadcast puts four acks of one tag back to back in each lane, both
+       dispatch entries wait on one lane-bank slot, and a cycle model gives
+       0.21 acks per bank per cycle (0.66 for 8 or 16 port groups) against
+       0.75.
+     - high
+     - A lane-buffer entry holds a 4-bit destination group, and an arriving
+       ack with the same tag and status class merges into the newest
+       waiting entry. Credits of merged acks return through a
+       pending-credit count.
+     - ``+test=workload`` and its ``acks_per_bank_cycle`` figure
+   * - 2
+     - A duplicate ack one or two cycles behind the last ack passes its
+       tag-state check before the free, merges with a zero mask, fires zero
+       detect again and sends a second response and a second free.
+     - high
+     - An operation completes only when it clears a set bit and leaves the
+       mask zero, or is an empty-mask allocation or an accepted retire.
+     - ``make model`` (pipeline model), ``+test=errors``
+   * - 3
+     - A retire that races a completion frees a reused tag and answers with
+       another request's context. Logs survive a core reset and name reused
+       tags. A late ack clears a bit of the tag's next use.
+     - high
+     - A retire names tag and txn_id and is accepted only for an allocated
+       tag whose context matches. A retired tag keeps its mask until late
+       acks clear it or software releases it. A core reset clears the
+       register file's copies of core state.
+     - ``make model`` (message model), ``+test=timeout``,
+       ``+test=core_reset``
+   * - 4
+     - With a response lane held not-ready a bank's response buffer fills,
+       and an empty-mask allocation or a retire reserved for that bank loses
+       its response. The empty-mask request also needed a context write and
+       read in one cycle.
+     - high
+     - Reserved operations count as in flight in the room rule, the
+       allocator chooses only banks with room, and an empty-mask allocation
+       carries its context straight to the response.
+     - ``+test=rsp_stall``
+   * - 5
+     - In the second revision, with the last tags reserved, a bulk request
+       waits on the port under the hold rule and the barrier behind it never
+       reaches the reserved tags.
+     - high
+     - From the first revision on, the replicator may replace a waiting
+       request whose flush_ordered bit is 0. The second revision forms
+       req_ready from a registered copy of that bit.
+     - ``+test=random`` (replacement), ``+test=one_bank`` of the
+       second revision's testbench
+   * - 6
+     - With one response FIFO per bank, a head entry for a not-ready lane
+       blocks the ready lanes, then the bank, then the lanes that feed it,
+       until every bank stops.
+     - medium
+     - The gather takes the oldest entry for each lane from an eight-entry
+       bank buffer, and responses are matched by txn_id in a free order.
+     - ``+test=rsp_stall``
+   * - 7
+     - With free tags in one bank only, the three-cycle skip delays a
+       request accepted on the free count alone, breaking the fixed grant
+       latency, and a held-back request counts as a lost cycle.
+     - medium
+     - req_ready is high only when a bank will be able to grant, and
+       requests_per_cycle is measured while four or more banks hold free
+       tags.
+     - ``+test=one_bank``, ``+test=workload`` and its
+       ``requests_per_cycle`` figure
+   * - 8
+     - A core reset drops rsp_valid without a handshake and frees every tag
+       while sources wait for responses and copies already sent are acked
+       after the release.
+     - medium
+     - The ack senders, the response receivers and the path from the
+       replicator share rst_n, a core reset discards every outstanding
+       completion, and the integration notes state the rule.
+     - ``+test=core_reset``
+   * - 9
+     - From the southwest corner to the northeast tile, a trunk, an H-tree,
+       the buffers below the tap and an ICGx1 come to 495 to 537 ps in RVT
+       and 394 to 429 ps in LVT, against 380 ps.
+     - high
+     - The trunk, the H-tree, the buffers below the taps and the clock
+       gates are SLVT, and a clock gate drives at most 16 flip-flops or
+       uses ICGx2.
+     - the project's clock tree script, on every layout with a clock tree
+   * - 10
+     - A response written at edge 7 in the northeast bank must reach the
+       south gather, win a 16-input arbiter and pass a 16:1 mux by edge 8,
+       about 980 ps at RVT with uncertainty and OCV.
+     - high
+     - Every ack and retire reads the context SRAM at B1, the response
+       enters the bank buffer at edge 6, the gather registers its grant at
+       edge 7 and moves the data at edge 8, so the latency stays 8 cycles.
+     - placed timing at the slow corner, ``+test=latency`` and its
+       ``last_ack_latency_cycles`` figure
+   * - 11
+     - Lane 0 writing bank 7's slot 250 um away through a five-level
+       parity tree, the checks and the window select comes to about 814 ps
+       with uncertainty and OCV.
+     - medium
+     - The slot is written with drop flags for parity, destination and
+       bank, and the pick at A2 drops flagged entries.
+     - placed timing at the slow corner, ``+test=errors``
+
+2 Second review
+===============
+
+The changes made after the first review were reviewed in the same way,
+and its five cases are listed below.
+
+.. list-table:: Cases of the second review
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - An ERROR ack one or two cycles ahead of the completing ack writes
+       its tag state after the completing operation has read it, so the
+       response says OK. A duplicate behind the last ack reads the state
+       from before the free.
+     - high
+     - The tag state is bypassed through M and W with the mask, and the
+       state is resolved at B2 from the operation one ahead.
+     - ``make model`` (pipeline model), ``+test=errors``
+   * - 2
+     - A release frees a retired tag and its whole mask while a late ack
+       from a live port is still in flight, which then clears a bit of the
+       tag's next use.
+     - high
+     - The release names the dead destination and clears only its bit. The
+       tag returns to FREE when its mask reaches zero.
+     - ``make model`` (message model), ``+test=timeout``
+   * - 3
+     - In the second revision, req_ready is formed from the copy of the
+       flush_ordered bit registered one cycle earlier. After a barrier's
+       handshake the next request, a bulk one, sees req_ready still high
+       from the barrier's copy and takes a reserved tag.
+     - high
+     - Not built yet. The rule stands in Korhogo-MCA specification, section
+       11.2:
+       within the reserve, req_ready is held low after each handshake until
+       the newly presented request's flush_ordered bit has been registered,
+       and the copy clears while req_valid is low.
+     - ``+test=one_bank`` of the second revision's testbench
+   * - 4
+     - The crossbar and the allocator test the same room count in the same
+       cycle, so an ack and an empty-mask allocation both take the last
+       free entry of a bank and one response is lost.
+     - high
+     - One response entry per bank is kept for allocations. Acks, retires
+       and releases need two free entries beyond those in flight, and
+       allocations need one.
+     - ``make model`` (pipeline model), ``+test=rsp_stall``
+   * - 5
+     - A retire tests the tag's age, which wraps modulo 256, so a retire
+       issued late finds the age below the limit and is dropped, and a bank
+       busy with acks never scrubs, so a tag expires and wraps unseen.
+     - medium
+     - The retire has no age test. The limit is at most 127 ticks and the
+       forced scrub slot sweeps a bank within 16,384 cycles, so every tag is
+       visited before its age wraps.
+     - ``+test=timeout``

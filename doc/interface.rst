@@ -1,0 +1,704 @@
+=====================
+Korhogo-MCA interface
+=====================
+
+1 Design
+========
+
+Korhogo-MCA (top module ``mca``) tracks each multicast write of 32 source
+ports until every copy has been acknowledged by the 64 egress ports. The
+ingress replicator presents a request with a 64-bit destination mask, and
+the block grants it a tag two cycles after the handshake. Each egress port
+returns one ack per copy on one of 16 credit-based ack lanes, and the block
+clears that destination's bit in the tag's mask. When the mask reaches zero
+the block sends one response on one of four response lanes and frees the
+tag. An APB register file holds the timeout configuration, the counters,
+a timeout log and two commands for software.
+
+The parameter ``NUM_BANKS`` (10 to 16, default 16) sets the number of tag
+banks. Each bank holds 256 tags, so ``NUM_BANKS`` x 256 tags are in use at
+most. A tag is 12 bits wide, {bank[3:0], index[7:0]}.
+
+Every output is driven straight from a flip-flop. All ports are active
+high except the two resets.
+
+2 Ports
+=======
+
+The ports are listed below by interface. The budget is the input or output
+delay that the neighbor takes outside the block, against the port's clock
+in func mode. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
+output drives 10 fF.
+
+============  =====  ====  =====  =========  ======  =========================================
+Port          Width  Dir   Clock  Edge       Budget  Function
+============  =====  ====  =====  =========  ======  =========================================
+clk           1      in           SW corner          core clock, 800 ps
+rst_n         1      in    clk    west               core reset, asserted low (section 10)
+pclk          1      in           west               APB clock, 5 ns
+presetn       1      in    pclk   west               APB reset, asserted low (section 10)
+ack_valid     16     in    clk    north      400 ps  one per ack lane
+ack_data      352    in    clk    north      400 ps  lane i in bits 22i+21 to 22i (section 3.1)
+ack_credit    16     out   clk    north      400 ps  one credit pulse per lane per cycle at most
+req_valid     1      in    clk    south      320 ps  request valid
+req_data      88     in    clk    south      320 ps  section 3.2
+req_ready     1      out   clk    south      320 ps  request ready
+grant_valid   1      out   clk    south      320 ps  one-cycle pulse per grant
+grant_tag     16     out   clk    south      320 ps  section 3.3
+rsp_valid     4      out   clk    south      360 ps  one per response lane
+rsp_data      192    out   clk    south      360 ps  lane j in bits 48j+47 to 48j (section 3.4)
+rsp_ready     4      in    clk    south      360 ps  one per response lane
+apb_sel       1      in    pclk   west       2 ns    APB select
+apb_enable    1      in    pclk   west       2 ns    APB enable
+apb_write     1      in    pclk   west       2 ns    1 for a write
+apb_addr      12     in    pclk   west       2 ns    byte address, bits 1:0 ignored
+apb_wdata     32     in    pclk   west       2 ns    write data
+apb_rdata     32     out   pclk   west       2 ns    read data
+apb_ready     1      out   pclk   west       2 ns    access complete
+apb_slverr    1      out   pclk   west       2 ns    access failed (section 4.5)
+apb_irq       1      out   pclk   west       2 ns    timeout interrupt (section 8)
+scan_en       1      in    both   west       2 ns    1 in shift mode, 0 in func mode
+scan_in       16     in    both   west       2 ns    chains 0 to 14 on clk, chain 15 on pclk
+scan_out      16     out   both   west       2 ns    chains 0 to 14 on clk, chain 15 on pclk
+============  =====  ====  =====  =========  ======  =========================================
+
+The scan budget above applies in shift mode, where every port has 2 ns
+each way against the 10 ns shift clock. In func mode the scan ports take
+half the period of their clock and carry no function. The resets are
+asynchronous inputs with no budget in func mode.
+
+3 Fields
+========
+
+Fields are listed with the most significant bit first.
+
+3.1 Ack lane
+------------
+
+Each ack lane carries one 22-bit ack per cycle in which its ``ack_valid``
+bit is high.
+
+=======  =============  ===================================================
+Bits     Field          Meaning
+=======  =============  ===================================================
+21       parity         even parity: the XOR of all 22 bits must be 0
+20:18    status         0 OK, 1 RETRY, 2 ERROR, 3 to 7 taken as ERROR
+17:12    destination    egress port 0 to 63
+11:8     tag bank       bank of the tag
+7:0      tag index      index of the tag in its bank
+=======  =============  ===================================================
+
+Lane i carries the acks of destinations 4i to 4i+3, so destination[5:2]
+must equal i. In this revision RETRY clears the bit exactly like OK.
+
+3.2 Request
+-----------
+
+The request carries the mask and the source context of one multicast.
+
+=======  =============  ===================================================
+Bits     Field          Meaning
+=======  =============  ===================================================
+87       flush_ordered  1 for a barrier (flush-ordered) request
+86:69    txn_id         transaction identifier, returned in the response
+68:64    src_port       source port 0 to 31
+63:0     mask           bit d set: a copy goes to destination d
+=======  =============  ===================================================
+
+3.3 Tag grant
+-------------
+
+The grant stamps the copies of the request with its tag.
+
+=======  =============  ===================================================
+Bits     Field          Meaning
+=======  =============  ===================================================
+15:12    txn_id[3:0]    low bits of the granted request's txn_id
+11:0     tag            {bank[3:0], index[7:0]}
+=======  =============  ===================================================
+
+3.4 Response lane
+-----------------
+
+Each response lane carries one 48-bit response.
+
+=======  =============  ===================================================
+Bits     Field          Meaning
+=======  =============  ===================================================
+47:46    parity         parity[0] makes bits 22:0 and parity[0] even,
+                        parity[1] makes bits 45:23 and parity[1] even
+45:38    stamp          tick count at allocation (section 8)
+37       flush_ordered  from the request
+36:35    status         0 OK, 1 ERROR, 2 TIMEOUT (3 is not used)
+34:23    tag            the tag granted to the request
+22:5     txn_id         from the request
+4:0      src_port       from the request
+=======  =============  ===================================================
+
+3.5 Context word
+----------------
+
+The bank stores the source context of each tag in one 32-bit word, which
+the response and the retire command read back. The word is internal and
+is given here because the response fields are taken from it.
+
+=======  =============  ===================================================
+Bits     Field          Meaning
+=======  =============  ===================================================
+31:24    stamp          value of the tick count ``now`` in the handshake cycle
+23       flush_ordered  from the request
+22:18    src_port       from the request
+17:0     txn_id         from the request
+=======  =============  ===================================================
+
+4 Protocols
+===========
+
+4.1 Clocks and cycle numbering
+------------------------------
+
+The core clock ``clk`` (800 ps) and the APB clock ``pclk`` (5 ns) are
+asynchronous to each other. Edge n of a clock ends cycle n-1 and begins
+cycle n. A signal that is high at the pin in cycle n is sampled at edge
+n+1, and a registered output loaded at edge n is high in cycle n. Every
+latency in this document counts cycles of the port's own clock.
+
+4.2 Request and grant
+---------------------
+
+A request is transferred in a cycle in which ``req_valid`` and
+``req_ready`` are both high (the handshake). Once ``req_valid`` is high it
+stays high until the handshake. The request must be held stable, with one
+exception: when ``req_valid`` is high, ``req_ready`` is low and
+``flush_ordered`` is 0 in cycle c, the replicator may present a different
+request in cycle c+1. A presented request with ``flush_ordered`` 1 is held
+until its handshake. This rule lets a barrier pass a bulk request that is
+waiting for a tag.
+
+``req_ready`` is registered. It is high in cycle c only when a bank will be
+able to take the request at the next allocation step, so a request whose
+handshake is in cycle h is granted in cycle h+2 without exception.
+``grant_valid`` is then a one-cycle pulse in cycle h+2 with the tag on
+``grant_tag``. The grant has no ready. Grants come in request order, and
+handshakes in consecutive cycles give grant pulses in consecutive cycles.
+
+A bank can take a request when it holds a free tag, has room in its
+response buffer (section 5.4), and was not chosen in the previous three
+cycles. One request per cycle is therefore sustained while four or more
+banks can take requests. With free tags left in one bank only and
+``req_valid`` held high, handshakes occur exactly every fourth cycle and
+each grant is still two cycles after its handshake. When no bank can take
+a request, ``req_ready`` stays low and no request is lost. A pending
+command (section 9) takes one allocation step, in which ``req_ready`` is
+low.
+
+Which bank and index a request receives is free for verification. The
+granted tag is always FREE before the grant. A request with an empty mask
+is granted a tag like any other, and completes at once (section 5.3).
+
+4.3 Ack lanes and credits
+-------------------------
+
+An ack is transferred in every cycle in which its lane's ``ack_valid`` bit
+is high. The ack senders start with zero credits after reset. The block
+returns eight credit pulses on each lane after its reset ends (section
+10.3), and after that one pulse for every ack that it has taken out of the
+lane buffer or merged into a waiting entry. A credit pulse is
+``ack_credit[i]`` high for one cycle, and a lane gets at most one pulse
+per cycle. A sender spends one credit for each ack and may send an ack
+only while holding a credit. A credit pulse in cycle c may be spent on an
+ack in cycle c+1 or later.
+
+An ack names a tag that has been granted and not granted again since. An
+ack for a tag that the block has freed and granted again is taken as an ack
+of the new use, so the senders must never send one.
+
+Credits are returned for every ack, dropped ones included. The credit
+timing is an upper bound and not exact. Without contention (an empty lane
+buffer, a free crossbar slot for the ack's bank and no credit pending on
+the lane) the credit for an ack at the pin in cycle 0 is high no later
+than cycle 4. When no ack and no request has been presented for 512
+cycles and every ``rsp_ready`` bit has been high throughout, every lane
+has returned all its credits, so the sender holds eight again.
+
+Each lane buffer holds eight entries. An entry holds a tag, a status class
+(OK, RETRY or ERROR, with status 3 to 7 in the ERROR class) and a 4-bit
+group of destinations. An arriving ack merges into the newest entry still
+waiting in its lane buffer when the tag and the status class are equal and
+its destination is not yet in the entry's group. An ack flagged for a drop
+(section 5.2) never merges, and an entry already moved to its crossbar slot
+takes no more acks. Merging changes only the credit timing and the counting
+of section 7.
+
+4.4 Responses
+-------------
+
+A response goes out on lane src_port[4:3] of its request, so each response
+lane serves eight source ports. A response is transferred in a cycle in
+which ``rsp_valid[j]`` and ``rsp_ready[j]`` are both high. Once
+``rsp_valid[j]`` is high, it and the lane's data stay unchanged until the
+handshake, except that a core reset drops them (section 10.1). The order of
+responses, within a lane and across lanes, is free. Responses are matched
+to requests by txn_id, and every txn_id in flight must be unique.
+
+``rsp_ready`` may be held low for any time, and it must never depend on
+``req_ready`` or ``grant_valid``. A lane held not-ready blocks the other
+lanes only through the room rule of section 5.4.
+
+4.5 APB
+-------
+
+The APB port follows APB3 without ``pstrb`` and ``pprot``. An access
+begins with one setup cycle (``apb_sel`` 1, ``apb_enable`` 0), followed by
+access cycles (``apb_sel`` 1, ``apb_enable`` 1) until ``apb_ready`` is
+high. The access completes in the second access cycle, which gives one wait
+state, so an access whose setup cycle is s completes in cycle s+2.
+``apb_ready`` is high for that one cycle, with ``apb_rdata`` and
+``apb_slverr``. ``apb_rdata`` holds the read value in the completing cycle
+of a read and is 0 otherwise.
+
+An access completes with ``apb_slverr`` 1 and has no effect in these cases:
+
+* the address is not in the register map of section 6,
+* a write to a read-only register,
+* a write to ``CMD`` with op 0 or 3,
+* a write to ``CMD``, or a write to ``LOG_TAG`` with bit 31 set, while
+  ``STATUS.cmd_busy`` is 1 or ``STATUS.core_ready`` is 0 (the values that a
+  read of ``STATUS`` in the setup cycle would return).
+
+A read with ``apb_slverr`` returns 0. A read of the write-only ``CMD``
+register returns 0 without an error.
+
+5 Tag handling
+==============
+
+5.1 Tag states
+--------------
+
+Each tag is in one of four states, which decide what an ack or a command
+does to it.
+
+================  ======================================================
+State             Meaning
+================  ======================================================
+FREE              not in use, may be granted
+ALLOCATED         granted, mask not yet zero
+ALLOCATED_ERROR   granted, an ERROR ack has cleared one of its bits
+RETIRED           a retire was accepted, the TIMEOUT response is sent,
+                  the mask is kept until it reaches zero
+================  ======================================================
+
+A grant with a non-empty mask moves the tag from FREE to ALLOCATED and
+writes the mask and the context word.
+
+5.2 Ack processing
+------------------
+
+The crossbar checks every ack in this order and drops the first failing
+one, which is counted once (section 7):
+
+1. parity: the XOR of the 22 bits is 1 (``DROP_PARITY``),
+2. destination: destination[5:2] differs from the lane number
+   (``DROP_DEST``),
+3. bank: the tag's bank is ``NUM_BANKS`` or more (``DROP_BANK``).
+
+An ack that passes reaches its bank as part of an operation, which is one
+lane-buffer entry with its group of one or more destinations. The bank then
+acts on the tag's state:
+
+* FREE: the operation is dropped and counted once in ``DROP_STALE``.
+* ALLOCATED, ALLOCATED_ERROR or RETIRED: the group's bits are cleared in
+  the mask. If at least one of the group's bits was already clear,
+  ``DUPLICATE`` counts one for the operation.
+* An operation of the ERROR class moves an ALLOCATED tag to
+  ALLOCATED_ERROR only when it cleared at least one set bit. On an
+  ALLOCATED_ERROR or RETIRED tag it changes the state no further.
+
+Operations that reach one bank one or two cycles apart see each other's
+mask and state changes, so every outcome in this document holds whatever
+the spacing of the operations at the bank.
+
+5.3 Completion
+--------------
+
+An operation completes its tag only when it clears at least one set bit and
+leaves the mask zero. The outcome depends on the state that the operation
+finds, including the change made by its own ERROR class.
+
+================  ==============  ===============================================
+State found       Tag afterwards  Response
+================  ==============  ===============================================
+ALLOCATED         FREE            OK, or ERROR if the completing operation is of
+                                  the ERROR class
+ALLOCATED_ERROR   FREE            ERROR
+RETIRED           FREE            none
+================  ==============  ===============================================
+
+A request with an empty mask completes at once with an OK response built
+from the request itself (its stamp is ``now`` in the handshake cycle, its
+tag is the granted tag). Its tag stays FREE and takes no acks, and the
+same tag may be granted to a later request at once. A tag is
+never answered twice, and every request gets exactly one response unless a
+core reset discards it.
+
+5.4 Response buffer and room
+----------------------------
+
+Each bank has a response buffer of eight entries. The gather stage takes the
+oldest entry for each response lane from every bank. An operation in flight
+is one that the bank has been granted or has reserved and that has not yet
+left its pipeline. The block gives a bank work only under these rules:
+
+* an ack, a retire or a release only while free entries minus operations in
+  flight is 2 or more,
+* an allocation only while free entries minus operations in flight is 1 or
+  more.
+
+With response lane j held not-ready, a bank keeps taking acks while it
+holds six or fewer responses for lane j, and the other lanes' responses
+keep flowing. A bank that holds seven takes no acks, retires or releases
+until lane j drains. Its acks then wait in their lane buffers, and those
+lanes' credits and later acks wait with them. No response, ack or credit
+is lost, and everything drains once ``rsp_ready[j]`` returns.
+
+6 Registers
+===========
+
+The registers are 32 bits wide at byte addresses, in the ``pclk`` domain.
+Reserved bits read as 0 and ignore writes. The register map is given below.
+
+=======  ===========  ======  ============================================  =====================
+Address  Name         Access  Fields                                        Reset
+=======  ===========  ======  ============================================  =====================
+0x000    ID           RO      [31:16] 0x4D43, [15:8] revision,              0x4D43_01nn,
+                              [7:0] NUM_BANKS                               nn = NUM_BANKS
+0x004    STATUS       RO      [2] log_valid, [1] cmd_busy, [0] core_ready   0
+0x008    TIMEOUT      RW      [31] enable, [14:8] limit (ticks),            enable 1, limit 100,
+                              [3:0] tick_shift                              tick_shift 12
+0x00C    IRQ_ENABLE   RW      [0] timeout interrupt enable                  1
+0x010    LOG_TAG      RO, W   read: [31] valid, [11:0] tag;                 0
+                              write [31] = 1: clear the log (section 9)
+0x014    LOG_TXN      RO      [17:0] txn_id of the logged tag               0
+0x018    CMD          WO      [31:30] op (1 retire, 2 release),             none
+                              [29:18] tag, retire: [17:0] txn_id,
+                              release: [5:0] destination
+0x01C    FREE_TAGS    RO      [12:0] number of FREE tags                    0
+0x020    DROP_PARITY  RO      [15:0] count                                  0
+0x024    DROP_DEST    RO      [15:0] count                                  0
+0x028    DROP_BANK    RO      [15:0] count                                  0
+0x02C    DROP_STALE   RO      [15:0] count                                  0
+0x030    DUPLICATE    RO      [15:0] count                                  0
+0x034    CMD_DROPPED  RO      [15:0] count                                  0
+=======  ===========  ======  ============================================  =====================
+
+``core_ready`` is 1 while the core is out of reset and has received the
+configuration. A write of 0 to ``TIMEOUT.limit`` stores 1. A write to
+``LOG_TAG`` with bit 31 at 0 completes without error and has no effect.
+The revision field is 0x01 in this revision.
+
+The counters, the log, ``STATUS.log_valid`` and ``FREE_TAGS`` live in the
+core and are read through a snapshot that is refreshed continuously. A read
+returns core state that is at most 16 ``pclk`` cycles older than its setup
+cycle. ``FREE_TAGS`` is exact once the block is idle, where it equals
+``NUM_BANKS`` x 256 minus the tags in use. While traffic runs it may lag by
+the tags of a few cycles.
+
+A write to ``TIMEOUT`` reaches the core no later than 16 ``pclk`` cycles
+after the write completes. The core also receives the configuration after
+an APB reset and after a core reset (section 10).
+
+7 Counters
+==========
+
+The six counters are 16 bits wide, saturate at 0xFFFF, and are cleared
+only by a core reset. Every event is counted, also when several banks or
+lanes count in one cycle. The counting rules are given below.
+
+===========  ==============================================================
+Counter      Counts one for each
+===========  ==============================================================
+DROP_PARITY  ack with bad parity
+DROP_DEST    ack with good parity whose destination[5:2] is not its lane
+DROP_BANK    ack with good parity and the right lane whose tag bank is
+             ``NUM_BANKS`` or more
+DROP_STALE   ack operation that finds its tag FREE
+DUPLICATE    ack operation on a tag in use that finds at least one of its
+             group's bits already clear
+CMD_DROPPED  retire or release command that is not accepted (section 9)
+===========  ==============================================================
+
+``DROP_STALE`` and ``DUPLICATE`` count operations, not acks. Where acks
+have merged in a lane buffer, several of them can count as one. Each
+duplicate in the cases of section 11 reaches its bank alone, where the
+count rises by exactly one.
+
+8 Timeout and interrupt
+=======================
+
+The core keeps an 8-bit tick count ``now`` and a prescaler that counts
+``clk`` cycles. Both are cleared only by a core reset, and both are 0 in
+cycle r+2 of section 10.3. The prescaler then counts up by one in every
+cycle. ``now`` increases by one, modulo 256, at the end of every cycle in
+which the low 8 + ``tick_shift`` bits of the prescaler are all ones. A tick
+therefore lasts 2^(8 + tick_shift) cycles, and ``now`` is 1 from cycle
+r+2+2^(8 + tick_shift). A change of ``tick_shift`` does not restart the
+prescaler.
+
+The age of a tag is (``now`` minus its stamp) modulo 256. A tag in
+ALLOCATED or ALLOCATED_ERROR whose age is greater than ``limit`` is
+expired. The test is made only when the bank's scrubber visits the tag,
+with the age at that time, so a tag whose age has wrapped past 255 is no
+longer expired. Each bank's scrubber reads its
+tags in index order in the bank's idle cycles, and when it has had no idle
+cycle for 64 cycles, the bank withholds acks for one cycle to take one.
+
+An expired tag is written to the single-entry log when the log is empty
+and ``TIMEOUT.enable`` is 1. When several banks offer a tag in one cycle,
+the lowest bank wins and the others offer theirs again at their next visit.
+With no other traffic to its bank, the log empty and no other bank
+offering a tag, an expired tag is logged no later than 272 cycles after its
+age first exceeds the limit.
+``TIMEOUT.enable`` at 0 stops new entries and leaves a logged entry in
+place. The log
+holds tag and txn_id until software clears it, and the tag stays in its
+state. An expired tag that is still in use after a log clear is logged
+again at its next visit, so software retires it before it clears the log.
+
+``apb_irq`` is registered in the ``pclk`` domain and is high while
+``LOG_TAG.valid`` and ``IRQ_ENABLE`` bit 0 are both 1. It follows the log
+with the snapshot delay of section 6.
+
+9 Commands
+==========
+
+Software gives the core three commands: retire and release through ``CMD``,
+and log clear through ``LOG_TAG``. The write completes at once, and
+``STATUS.cmd_busy`` is 1 from that write until the core has executed the
+command (for a retire or release, in the tag's bank). A command's response, if any, has then entered the
+bank's response buffer. ``cmd_busy`` clears also when a core reset aborts
+the command, which then has no effect.
+
+=========  ========================================  =====================================
+Command    Accepted when                             Effect
+=========  ========================================  =====================================
+retire     the tag is ALLOCATED or ALLOCATED_ERROR   response with status TIMEOUT from
+           and its context's txn_id equals the       the stored context, tag RETIRED,
+           command's txn_id (there is no age test)   mask kept
+release    the tag is RETIRED                        clears the named destination's bit,
+                                                     and when the mask reaches zero the
+                                                     tag becomes FREE without a response
+log clear  always                                    the log becomes empty
+=========  ========================================  =====================================
+
+A retire or release that is not accepted has no effect and counts one in
+``CMD_DROPPED``. A command whose tag bank is ``NUM_BANKS`` or more is not
+accepted. A release that finds its bit already clear is accepted with no
+change and is not counted. Late acks to a RETIRED tag clear its bits as in
+section 5.2, and the tag becomes FREE without a response when the last one
+arrives. The release is meant for a destination whose port is known to be
+dead, and no ack of that destination may follow it.
+
+10 Resets
+=========
+
+Each clock domain has its own reset. ``rst_n`` resets the core (``clk``
+domain) and ``presetn`` the APB register file (``pclk`` domain). Each is
+asserted asynchronously and released through a two-stage synchronizer. A
+reset must stay low for at least four cycles of its own clock, with that
+clock running, and both resets stay high in shift mode. The cycle numbers
+below assume a reset that changes just after an edge of its clock, and a
+reset that rises at another time can take one cycle more.
+
+10.1 Core reset alone
+---------------------
+
+From the first ``clk`` edge after ``rst_n`` falls until the release, the
+core ports behave as listed below.
+
+===============  ==================================================
+Port             While the core is in reset
+===============  ==================================================
+req_ready        0, no request is accepted
+grant_valid      0, grants of accepted requests are lost
+ack_credit       0, ``ack_valid`` is ignored
+rsp_valid        0, it may fall without a handshake
+grant_tag        undefined
+rsp_data         undefined
+APB              works, with the register file's copies of core
+                 state as given below
+===============  ==================================================
+
+A core reset frees every tag and drops every ack in flight, every pending
+credit, every outstanding completion and every response waiting in the
+block. It clears the counters, the log, ``now`` and the prescaler. The
+register file's copies of core state (counters, log, ``log_valid``,
+``FREE_TAGS`` and ``core_ready``) read as 0 within 4 ``pclk`` cycles after
+``rst_n`` falls, and stay cleared until the core refills them. A command in
+progress is aborted. The register file keeps its configuration and sends it
+to the core after the release, and the core runs on the reset values of
+``TIMEOUT`` until it arrives. ``STATUS.core_ready`` reads 1 no later than
+32 ``pclk`` cycles after ``rst_n`` rises.
+
+Because credits and tags cannot survive a reset on one side only, the ack
+senders, the response receivers and the replicator share ``rst_n`` with
+the block. A testbench resets its models of these neighbors with it.
+
+10.2 APB reset alone
+--------------------
+
+While ``presetn`` is low and until its synchronizer releases,
+``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``apb_irq`` are 0, so an
+access waits. Every register returns to its reset value and
+``STATUS.cmd_busy`` clears. A command written before ``presetn`` fell and
+still busy is either executed once or dropped, and which one is free.
+
+The core keeps running on its current configuration, and traffic is not
+disturbed. The core half of the configuration handshake waits until the
+APB side is out of reset, and the core then receives the default
+configuration within the delay of section 6. The counters, the log and the
+free count live in the core and are kept. They read as 0 until the
+snapshot refreshes, and read their kept values 16 ``pclk`` cycles after
+the release. ``apb_irq`` rises again if the log is still valid, because
+``IRQ_ENABLE`` resets to 1. ``STATUS.core_ready`` reads 1 again no later
+than 32 ``pclk`` cycles after ``presetn`` rises.
+
+10.3 First cycle after a reset
+------------------------------
+
+Let cycle r be the first ``clk`` cycle in which ``rst_n`` is high at the
+pin. The synchronized core reset is released at edge r+2, so the core's
+flip-flops first leave their reset values at edge r+3. The ports then
+behave exactly as follows.
+
+* ``req_ready`` is high for the first time in cycle r+3. A request held
+  valid through the reset has its handshake in cycle r+3 and its grant in
+  cycle r+5.
+* Each lane gets its eight credit pulses in cycles r+3 to r+10. An ack in
+  cycle r+4, spending the first credit, is accepted.
+* ``rsp_ready`` may be high throughout, and ``rsp_valid`` stays 0 until a
+  response exists.
+
+Let cycle p be the first ``pclk`` cycle in which ``presetn`` is high at the
+pin. The synchronized APB reset is released at edge p+2, and an access
+whose setup cycle is s completes in cycle max(s+2, p+3). An access set up in cycle p therefore
+completes in cycle p+3 and sees the reset values.
+
+11 Ordering and races
+=====================
+
+The cases below are those in which two requests meet on one tag, bank or
+port. Each gives the outcome that the testbench checks, or states that the
+order is free. The cycles are pin cycles of the acks, each on the lane
+that its destination requires, with no other traffic to the bank.
+
+.. list-table:: Outcomes where requests meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two acks to one tag in consecutive cycles, or one and two cycles
+       apart (different destinations)
+     - Both bits are cleared. When the later ack clears the last set bit,
+       the tag completes once, and ``rsp_valid`` rises 8 cycles after the
+       later ack. Two acks to one bank in the same cycle are taken one
+       after the other in a free order, so the response rises 9 cycles
+       after them.
+   * - A request handshake and an ack in the same cycle, with the request
+       granted a tag in the ack's bank
+     - Both take effect. The grant keeps its latency, and the ack is
+       delayed by one cycle at most. The bank can be forced by leaving
+       free tags in that bank only.
+   * - A completion racing a retire, in either order, one cycle apart at
+       the bank
+     - Exactly one response. If the last ack reaches the bank first, the
+       response is OK (or ERROR), the tag is FREE, and the retire is
+       dropped and counts in ``CMD_DROPPED``. If the retire reaches the
+       bank first, the response is TIMEOUT, and the last ack frees the tag
+       with no second response. Which order occurs is free, because the
+       retire's entry cycle is not visible at the pins.
+   * - A retire racing a late ack that is not the last
+     - The retire is accepted in either order and the ack's bit is
+       cleared. One TIMEOUT response.
+   * - A duplicate ack one or two cycles behind the completing ack, or
+       any later
+     - The duplicate finds the tag FREE. It counts one in ``DROP_STALE``,
+       with no second response, and the free count is unchanged.
+   * - A duplicate ack while the tag is in use
+     - It counts one in ``DUPLICATE``, clears nothing, and never completes
+       the tag.
+   * - An ERROR ack one or two cycles ahead of the completing OK ack
+     - One response with status ERROR.
+   * - An ERROR ack whose bit is already clear
+     - Counts one in ``DUPLICATE`` and leaves the tag state unchanged. An
+       ALLOCATED tag is later answered OK unless another ERROR ack clears
+       one of its bits.
+   * - A release on a RETIRED tag
+     - The named bit is cleared. When it was the last set bit, the tag
+       becomes FREE with no response and ``FREE_TAGS`` rises by one.
+   * - A release and a late ack to the same bit of a RETIRED tag
+     - The order is free. The bit is cleared once. If the ack comes second
+       it counts one in ``DUPLICATE``, or one in ``DROP_STALE`` when the
+       release freed the tag. If the release comes second it is accepted
+       with no change.
+   * - A release on a tag that is not RETIRED, or a retire on a FREE or
+       RETIRED tag or with another txn_id
+     - Dropped, counts one in ``CMD_DROPPED``.
+   * - A core reset with completions outstanding
+     - Section 10.1. Every outstanding response is lost, ``rsp_valid``
+       falls without a handshake, and after the release every tag is FREE
+       and every counter is 0.
+   * - A core reset alone, or an APB reset alone, in mid-traffic
+     - Sections 10.1 and 10.2.
+   * - An access in the first cycle after each reset ends
+     - Section 10.3.
+   * - One response lane held not-ready
+     - Section 5.4. The other lanes keep flowing while no bank holds seven
+       responses for the held lane. No response is lost or repeated.
+   * - Free tags left in one bank only
+     - Section 4.2. One handshake every fourth cycle, each granted two
+       cycles later.
+   * - A tag whose age passes the limit, with the tick and the wrap of
+       ``now``
+     - Section 8. The tag is logged once it is expired at a scrubber
+       visit, stays in its state, and is no longer expired once its age
+       wraps past 255.
+   * - Several banks expire a tag in one cycle
+     - The lowest bank is logged (section 8).
+   * - A CMD write while a command is busy or the core is in reset
+     - ``apb_slverr``, no effect (section 4.5).
+
+12 Latencies
+============
+
+The latencies that the testbench relies on are collected below. Without
+contention means that the ack enters an empty lane buffer, nothing else is
+headed for its bank in the same or the next cycle, no scrub is forced, the
+bank has room, and its response lane is ready with no other response
+waiting for it.
+
+=====================================  ==================================
+From                                   To
+=====================================  ==================================
+request handshake in cycle h           ``grant_valid`` pulse in cycle h+2,
+                                       exactly
+last ack at the pin in cycle 0         ``rsp_valid`` in cycle 8 without
+                                       contention, never earlier
+empty-mask handshake in cycle h        ``rsp_valid`` in cycle h+8 without
+                                       contention, never earlier
+ack at the pin in cycle 0              its credit pulse by cycle 4 without
+                                       contention (upper bound)
+``rst_n`` high from cycle r            ``req_ready`` in cycle r+3, credits
+                                       in cycles r+3 to r+10
+APB setup in cycle s                   completion in cycle s+2
+``presetn`` high from cycle p          first completion in cycle p+3
+core event                             visible to APB reads and
+                                       ``apb_irq`` within 16 ``pclk``
+``TIMEOUT`` write                      used by the core within 16 ``pclk``
+``rst_n`` rises                        ``core_ready`` reads 1 within
+                                       32 ``pclk``
+expired tag, idle bank, log empty      logged within 272 cycles
+=====================================  ==================================
+
+The two later revisions change the RETRY status and the request port. The
+Korhogo-MCA specification, section 11, describes them.
