@@ -4,7 +4,7 @@
 module mca
   import mca_pkg::*;
 #(
-  parameter int NUM_BANKS = 16
+  parameter int NUM_BANKS = 10
 ) (
   // Clocks and resets
   input  logic                         clk,

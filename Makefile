@@ -1,0 +1,102 @@
+# ============================================================================
+# Makefile : Korhogo-MCA build, RTL to sign-off
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD     ?= build
+NUM_BANKS ?= 10
+
+include tools/tools.mk
+
+SIGNOFF        := signoff
+SIGNOFF_CONFIG := signoff/mca.toml
+
+# RTL in dependency order, as design.json lists it
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# $(eval $(call content_stamp,NAME,FILES,SETTINGS)) makes $(STAMPS)/NAME, a
+# list of the files' SHA-256 sums and the settings text. The list is
+# replaced only when it differs, so a target that depends on it is redone
+# when its inputs' contents change, never for their dates alone.
+STAMPS := $(BUILD)/stamps
+
+define content_stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_SDC     := constraints/mca_flow.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/mca.v
+SYNTH_INPUTS  := $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),NUM_BANKS=$(NUM_BANKS) $(RTL_FILES) $(TOOL_VERSIONS)))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: NUM_BANKS=$(NUM_BANKS), log in $(SYNTH_DIR)/synth.log"
+	@start=$$(date +%s); \
+	if ! $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1; then tail -30 $(SYNTH_DIR)/synth.log; exit 1; fi; \
+	echo "synthesis: $$(( $$(date +%s) - start )) s"
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ============================================================================
+# Other areas
+# ============================================================================
+# Each fragment brings its own targets: model, bench, and the layout stages
+# floorplan, place, cts, route and final.
+-include model/model.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Constraints are judged early on the placed layout once the flow gives one,
+# and on the synthesized netlist before that.
+EARLY_INPUT := $(if $(PLACED_DEF),$(PLACED_DEF),$(SYNTH_NETLIST))
+EARLY_STAGE := $(if $(PLACED_DEF),place,$(SYNTH_NETLIST))
+
+.PHONY: test size early signoff
+
+test:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/test
+
+size: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only size -j $(THREADS) --out $(BUILD)/signoff/size
+
+early: $(EARLY_STAGE)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(THREADS) --out $(BUILD)/signoff/early
+
+signoff: $(SYNTH_NETLIST) final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+
+# ============================================================================
+# Groups
+# ============================================================================
+.PHONY: all ci
+
+all: synth bench final
+
+# What .ci/run calls on every landing. The layout goes as far as the flow
+# reaches, which flow.mk may set while it ends short of routing.
+CI_LAYOUT_STAGE ?= route
+
+ci: test synth early $(CI_LAYOUT_STAGE)

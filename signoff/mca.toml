@@ -1,0 +1,93 @@
+# ============================================================================
+# mca.toml : sign-off configuration of the flat level mca
+# ============================================================================
+
+include = "signoff/mca.limits.toml"
+design  = "design.json"
+
+[vars]
+layout = "build/final"
+
+[files]
+synth = "build/synth/mca.v"
+def   = "$layout/mca.def"
+gds   = "$layout/mca.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/mca_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mca_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's views serve layout and timing. The kit's simulation models do
+# not fit, so our own behavioral models stand in.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow, so the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are 32-bit words on word addresses, so the two lowest address bits are ignored"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset input is asserted asynchronously and released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in shift mode the reset synchronizers are scan flops whose data comes from the chain, and the resets are held inactive by the tester"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage*"]
+to     = ["u_regs.u_apb.u_core_reset_sync.*"]
+reason = "the register file sees a core reset through its own reset synchronizer, so that a reset shorter than a pclk period still clears its copies"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_apb.config_request*", "u_regs.u_apb.command_request*", "u_regs.u_apb.snapshot_ack*",
+          "u_regs.u_core.config_ack*", "u_regs.u_core.snapshot_request*", "u_apb_reset_sync.stage*"]
+reason = "handshake bits and the APB reset level cross between the register file's halves through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_apb.config_*", "u_regs.u_apb.command_word*", "u_regs.u_core.snapshot_*"]
+reason = "configuration, command and snapshot words are held in their sending half's registers until the synchronized handshake bit lets the other half load them"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
