@@ -51,10 +51,19 @@ module mca_gather
     assign pick_high    = request_high & ~(request_high - 1'b1);
     assign pick_any     = request & ~(request - 1'b1);
 
-    // The output queue has two places, and the grant lands one edge later
-    assign draining  = rsp_valid[lane] & rsp_ready[lane];
-    assign has_room  = ({1'b0, occupancy} + {2'b00, grant_valid_q} - {2'b00, draining}) <= 3'd1;
-    assign grant     = has_room ? ((|request_high) ? pick_high : pick_any) : '0;
+    // The output queue has two places, and the grant lands one edge later.
+    // rsp_ready arrives late in the cycle, so both room cases are formed
+    // from registers first and the input only selects between them.
+    logic room_if_draining;
+    logic room_if_held;
+    logic pick_valid;
+
+    assign draining         = rsp_valid[lane] & rsp_ready[lane];
+    assign room_if_held     = ({1'b0, occupancy} + {2'b00, grant_valid_q}) <= 3'd1;
+    assign room_if_draining = ({1'b0, occupancy} + {2'b00, grant_valid_q}) <= 3'd2;
+    assign has_room         = draining ? room_if_draining : room_if_held;
+    assign grant            = (|request_high) ? pick_high : pick_any;
+    assign pick_valid       = |request;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -62,9 +71,9 @@ module mca_gather
         grant_valid_q <= 1'b0;
         last_grant    <= '0;
       end else begin
-        grant_q       <= grant;
-        grant_valid_q <= |grant;
-        if (|grant) begin
+        grant_q       <= has_room ? grant : '0;
+        grant_valid_q <= has_room & pick_valid;
+        if (has_room && pick_valid) begin
           last_grant  <= grant;
         end
       end
