@@ -15,3 +15,13 @@ create_clock -name pclk -period 5000 [get_ports pclk]
 source $constraints_dir/mca_boundary.sdc
 source $constraints_dir/mca_ports_func.sdc
 source $constraints_dir/mca_crossings.sdc
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# scan_en changes only in shift mode, where both clocks run at 10 ns, and it
+# is held at 0 in func mode. Timed at 800 ps it drew a 25-level buffer tree
+# across the die, so the flow gives it the ten core cycles of one shift
+# period. The sign-off's shift mode still times the shift paths at 10 ns.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold  9  -from [get_ports scan_en]
