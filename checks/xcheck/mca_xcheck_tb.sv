@@ -155,6 +155,8 @@ module mca_xcheck_tb;
     end
   endtask
 
+  `undef XCHECK_KNOWN
+
   always @(negedge clk) begin
     if (armed) check_outputs("clk");
   end
