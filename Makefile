@@ -65,6 +65,8 @@ synth: $(SYNTH_NETLIST)
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+include tools/equiv.mk
+include checks/checks.mk
 
 # ============================================================================
 # Sign-off
@@ -95,8 +97,21 @@ signoff: $(SYNTH_NETLIST) final
 
 all: synth bench final
 
-# What .ci/run calls on every landing. The layout goes as far as the flow
-# reaches, which flow.mk may set while it ends short of routing.
-CI_LAYOUT_STAGE ?= route
+# What .ci/run calls on every landing. Each step runs even when an earlier
+# one failed, and the last line counts them. The layout goes as far as the
+# flow reaches.
+CI_STEPS ?= test synth place layout-check layout-check-bad early equiv equiv-fault xcheck xcheck-fault
 
-ci: test synth early $(CI_LAYOUT_STAGE)
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -566,15 +566,15 @@ than 32 ``pclk`` cycles after ``presetn`` rises.
 ------------------------------
 
 Let cycle r be the first ``clk`` cycle in which ``rst_n`` is high at the
-pin. The synchronized core reset is released at edge r+2, so the core's
-flip-flops first leave their reset values at edge r+3. The ports then
-behave exactly as follows.
+pin. The synchronized core reset is released at edge r+2 and the copy of
+it in every unit at edge r+3, so the core's flip-flops first leave their
+reset values at edge r+4. The ports then behave exactly as follows.
 
-* ``req_ready`` is high for the first time in cycle r+3. A request held
-  valid through the reset has its handshake in cycle r+3 and its grant in
-  cycle r+5.
-* Each lane gets its eight credit pulses in cycles r+3 to r+10. An ack in
-  cycle r+4, spending the first credit, is accepted.
+* ``req_ready`` is high for the first time in cycle r+4. A request held
+  valid through the reset has its handshake in cycle r+4 and its grant in
+  cycle r+6.
+* Each lane gets its eight credit pulses in cycles r+4 to r+11. An ack in
+  cycle r+5, spending the first credit, is accepted.
 * ``rsp_ready`` may be high throughout, and ``rsp_valid`` stays 0 until a
   response exists.
 
@@ -688,8 +688,8 @@ empty-mask handshake in cycle h        ``rsp_valid`` in cycle h+8 without
                                        contention, never earlier
 ack at the pin in cycle 0              its credit pulse by cycle 4 without
                                        contention (upper bound)
-``rst_n`` high from cycle r            ``req_ready`` in cycle r+3, credits
-                                       in cycles r+3 to r+10
+``rst_n`` high from cycle r            ``req_ready`` in cycle r+4, credits
+                                       in cycles r+4 to r+11
 APB setup in cycle s                   completion in cycle s+2
 ``presetn`` high from cycle p          first completion in cycle p+3
 core event                             visible to APB reads and

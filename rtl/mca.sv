@@ -194,11 +194,23 @@ module mca
   // ---------------------------------------------------------------------------
   // Response gather
   // ---------------------------------------------------------------------------
+  // Local copy of the core reset for the gather, the same last synchronizer
+  // stage as inside every other unit
+  logic gather_reset;
+
+  always_ff @(posedge clk or posedge core_reset) begin
+    if (core_reset) begin
+      gather_reset <= 1'b1;
+    end else begin
+      gather_reset <= 1'b0;
+    end
+  end
+
   mca_gather #(
     .NUM_BANKS          (NUM_BANKS)
   ) u_gather (
     .clk                (clk),
-    .reset              (core_reset),
+    .reset              (gather_reset),
     .scan_en            (scan_en),
     .head_valid         (head_valid),
     .head               (head),

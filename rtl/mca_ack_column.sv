@@ -27,6 +27,21 @@ module mca_ack_column
 
   localparam int SLOT_BITS = INDEX_BITS + 4 + 2;
 
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+  // Last stage of the core reset synchronizer, one copy in every unit: set at
+  // once with the core reset and released one edge after it
+  logic column_reset;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      column_reset <= 1'b1;
+    end else begin
+      column_reset <= 1'b0;
+    end
+  end
+
   logic [NUM_LANES-1:0]                grant;
   logic [NUM_LANES-1:0][SLOT_BITS-1:0] slot_data;
 
@@ -41,7 +56,7 @@ module mca_ack_column
     assign slot_load = write_valid[lane] & (write_bank[lane] == 4'(BANK)) & ~slot_valid[lane];
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (column_reset) begin
         slot_valid[lane] <= 1'b0;
       end else if (slot_load) begin
         slot_valid[lane] <= write_keep[lane];
@@ -72,20 +87,34 @@ module mca_ack_column
   logic [NUM_LANES-1:0] request_high;
   logic [NUM_LANES-1:0] pick_high;
   logic [NUM_LANES-1:0] pick_any;
+  logic [NUM_LANES-1:0] above_high;
+  logic [NUM_LANES-1:0] above_any;
+  logic [NUM_LANES-1:0] above_grant;
 
   // An allocator reservation owns the bank's next B0 edge
-  assign allowed = ack_room & ~reserve & ~reset;
+  assign allowed = ack_room & ~reserve & ~column_reset;
+
+  // First set bits and the lanes above them as parallel OR trees, not as
+  // borrow chains. The lanes above the grant come from the requests, beside
+  // the pick and not behind it.
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      above_high[lane] = |(request_high & NUM_LANES'((1 << lane) - 1));
+      above_any[lane]  = |(slot_valid & NUM_LANES'((1 << lane) - 1));
+      pick_high[lane]  = request_high[lane] & ~above_high[lane];
+      pick_any[lane]   = slot_valid[lane] & ~above_any[lane];
+    end
+  end
 
   assign request_high = slot_valid & above_last;
-  assign pick_high    = request_high & ~(request_high - 1'b1);
-  assign pick_any     = slot_valid & ~(slot_valid - 1'b1);
   assign grant        = allowed ? ((|request_high) ? pick_high : pick_any) : '0;
+  assign above_grant  = (|request_high) ? above_high : above_any;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (column_reset) begin
       above_last <= '0;
     end else if (|grant) begin
-      above_last <= ~(grant | (grant - 1'b1));
+      above_last <= above_grant;
     end
   end
 
@@ -110,10 +139,10 @@ module mca_ack_column
     end
   end
 
-  assign output_load = (|grant) | reset;
+  assign output_load = (|grant) | column_reset;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (column_reset) begin
       output_valid <= 1'b0;
     end else begin
       output_valid <= |grant;
@@ -140,11 +169,13 @@ module mca_ack_column
   // Invariants
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!column_reset) begin
       assert ($onehot0(grant))
         else $error("ack column %0d: grant not one-hot", BANK);
       assert ((grant & ~slot_valid) == '0)
         else $error("ack column %0d: grant to an empty slot", BANK);
+      assert (!(|grant) || (above_grant == ~(grant | (grant - 1'b1))))
+        else $error("ack column %0d: round-robin pointer differs from the grant", BANK);
     end
   end
 

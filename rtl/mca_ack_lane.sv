@@ -33,6 +33,21 @@ module mca_ack_lane
 
   localparam int QUEUE_ENTRIES = LANE_CREDITS - 2;
 
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+  // Last stage of the core reset synchronizer, one copy in every unit: set at
+  // once with the core reset and released one edge after it
+  logic lane_reset;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      lane_reset <= 1'b1;
+    end else begin
+      lane_reset <= 1'b0;
+    end
+  end
+
   // Entry fields written once, the group grows by merging
   typedef struct packed {
     logic [3:0]            bank;
@@ -41,14 +56,22 @@ module mca_ack_lane
   } entry_key_t;
 
   // ---------------------------------------------------------------------------
-  // A0: lane input register
+  // A0: lane input register, checks and decode
   // ---------------------------------------------------------------------------
+  // The checks and the decode are done on the pins, so that the merge and
+  // slot decisions of A1 start from flops.
   logic                in_valid;
-  logic [ACK_BITS-1:0] in_data;
   logic                in_clk;
+  logic [2:0]          pin_status_code;
+  logic                parity_bad;
+  logic                destination_bad;
+  logic                bank_bad;
+  logic                flagged;
+  entry_key_t          in_key;
+  logic [3:0]          in_group;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (lane_reset) begin
       in_valid <= 1'b0;
     end else begin
       in_valid <= ack_valid;
@@ -62,32 +85,20 @@ module mca_ack_lane
     .gated_clk (in_clk)
   );
 
+  assign pin_status_code = ack_data[ACK_STATUS_LSB+2:ACK_STATUS_LSB];
+
   always_ff @(posedge in_clk) begin
-    in_data <= ack_data;
+    parity_bad      <= ^ack_data;
+    destination_bad <= ack_data[ACK_DEST_LSB+5:ACK_DEST_LSB+2] != 4'(LANE);
+    bank_bad        <= {1'b0, ack_data[11:8]} >= 5'(NUM_BANKS);
+    in_key.bank     <= ack_data[11:8];
+    in_key.index    <= ack_data[7:0];
+    in_key.status   <= (pin_status_code == ACK_STATUS_OK)    ? CLASS_OK    :
+                       (pin_status_code == ACK_STATUS_RETRY) ? CLASS_RETRY : CLASS_ERROR;
+    in_group        <= 4'b0001 << ack_data[ACK_DEST_LSB+1:ACK_DEST_LSB];
   end
 
-  // ---------------------------------------------------------------------------
-  // A1: checks and decode
-  // ---------------------------------------------------------------------------
-  logic       parity_bad;
-  logic       destination_bad;
-  logic       bank_bad;
-  logic       flagged;
-  logic [2:0] in_status_code;
-  entry_key_t in_key;
-  logic [3:0] in_group;
-
-  assign parity_bad      = ^in_data;
-  assign destination_bad = in_data[ACK_DEST_LSB+5:ACK_DEST_LSB+2] != 4'(LANE);
-  assign bank_bad        = {1'b0, in_data[11:8]} >= 5'(NUM_BANKS);
-  assign flagged         = parity_bad | destination_bad | bank_bad;
-
-  assign in_status_code = in_data[ACK_STATUS_LSB+2:ACK_STATUS_LSB];
-  assign in_key.bank    = in_data[11:8];
-  assign in_key.index   = in_data[7:0];
-  assign in_key.status  = (in_status_code == ACK_STATUS_OK)    ? CLASS_OK    :
-                          (in_status_code == ACK_STATUS_RETRY) ? CLASS_RETRY : CLASS_ERROR;
-  assign in_group       = 4'b0001 << in_data[ACK_DEST_LSB+1:ACK_DEST_LSB];
+  assign flagged = parity_bad | destination_bad | bank_bad;
 
   // ---------------------------------------------------------------------------
   // Buffer state: two-entry dispatch window and the queue behind it
@@ -233,7 +244,7 @@ module mca_ack_lane
   // Window registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (lane_reset) begin
       window_valid <= 2'b00;
       window_older <= 1'b0;
     end else begin
@@ -277,7 +288,7 @@ module mca_ack_lane
   // ---------------------------------------------------------------------------
   // The fill level is a thermometer code
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (lane_reset) begin
       queue_head <= QUEUE_ENTRIES'(1);
       queue_tail <= QUEUE_ENTRIES'(1);
       queue_fill <= '0;
@@ -333,7 +344,7 @@ module mca_ack_lane
   logic last_clk;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (lane_reset) begin
       last_valid <= 1'b0;
     end else if (enqueue) begin
       last_valid <= 1'b1;
@@ -377,7 +388,7 @@ module mca_ack_lane
   assign credit_more = credit_pending + 4'd1;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (lane_reset) begin
       credit_pending <= 4'(LANE_CREDITS);
       ack_credit     <= 1'b0;
     end else begin
@@ -394,7 +405,7 @@ module mca_ack_lane
   // Drop events, one per flagged ack, in check order
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (lane_reset) begin
       drop_parity      <= 1'b0;
       drop_destination <= 1'b0;
       drop_bank        <= 1'b0;
@@ -409,7 +420,7 @@ module mca_ack_lane
   // Invariants
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!lane_reset) begin
       assert (!(push && queue_fill[QUEUE_ENTRIES-1]))
         else $error("ack lane %0d: queue overflow", LANE);
       assert ($onehot(queue_head) && $onehot(queue_tail))

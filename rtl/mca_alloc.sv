@@ -44,6 +44,21 @@ module mca_alloc
   localparam int FREED_BITS     = $clog2(NUM_BANKS + 1);
 
   // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+  // Last stage of the core reset synchronizer, one copy in every unit: set at
+  // once with the core reset and released one edge after it
+  logic alloc_reset;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      alloc_reset <= 1'b1;
+    end else begin
+      alloc_reset <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Request port
   // ---------------------------------------------------------------------------
   // req_ready and cmd_bubble are exclusive: both mark the R1 edge two cycles on
@@ -58,7 +73,7 @@ module mca_alloc
   assign handshake = req_valid & req_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (alloc_reset) begin
       r0_valid   <= 1'b0;
       r0_command <= 1'b0;
     end else begin
@@ -161,7 +176,7 @@ module mca_alloc
   assign r1_load      = r0_valid | command_go;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (alloc_reset) begin
       grant_valid   <= 1'b0;
       take          <= '0;
       reserve       <= '0;
@@ -231,7 +246,7 @@ module mca_alloc
   logic                  mask_bus_clk;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (alloc_reset) begin
       mask_valid <= 1'b0;
       mask_bank  <= '0;
       mask_op    <= '0;
@@ -267,22 +282,31 @@ module mca_alloc
 
   logic [NUM_BANKS-1:0]                     freed_q;
   logic [NUM_BANKS-1:0][BANK_FREE_BITS-1:0] bank_free;
+  logic [NUM_BANKS-1:0][BANK_FREE_BITS-1:0] bank_kept;
+  logic [NUM_BANKS-1:0]                     has_free_kept;
+  logic [NUM_BANKS-1:0]                     has_free_taken;
   logic [NUM_BANKS-1:0]                     bank_has_free;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      freed_q   <= '0;
-      bank_free <= {NUM_BANKS{BANK_FREE_BITS'(TAGS_PER_BANK)}};
-    end else begin
-      freed_q   <= tag_freed;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        bank_free[b] <= bank_free[b] + BANK_FREE_BITS'(freed_q[b]) - BANK_FREE_BITS'(alloc_select[b]);
-      end
-    end
+  // The flag is registered with the count, taken from both outcomes of the
+  // late bank choice, so the request port starts from a flop.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_has_free
+    assign bank_kept[b]      = bank_free[b] + BANK_FREE_BITS'(freed_q[b]);
+    assign has_free_kept[b]  = ~bank_kept[b][BANK_FREE_BITS-1] & (|bank_kept[b][BANK_FREE_BITS-2:0]);
+    assign has_free_taken[b] = ~bank_kept[b][BANK_FREE_BITS-1] & (|bank_kept[b][BANK_FREE_BITS-2:1]);
   end
 
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_has_free
-    assign bank_has_free[b] = ~bank_free[b][BANK_FREE_BITS-1] & (|bank_free[b][BANK_FREE_BITS-2:0]);
+  always_ff @(posedge clk) begin
+    if (alloc_reset) begin
+      freed_q       <= '0;
+      bank_free     <= {NUM_BANKS{BANK_FREE_BITS'(TAGS_PER_BANK)}};
+      bank_has_free <= '1;
+    end else begin
+      freed_q       <= tag_freed;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bank_free[b] <= bank_kept[b] - BANK_FREE_BITS'(alloc_select[b]);
+      end
+      bank_has_free <= (alloc_select & has_free_taken) | (~alloc_select & has_free_kept);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -326,7 +350,7 @@ module mca_alloc
   assign plan_bubble = command_valid & ~command_taken & ~cmd_bubble & ~r0_command & (|(command_select & ack_room));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (alloc_reset) begin
       req_ready  <= 1'b0;
       cmd_bubble <= 1'b0;
     end else begin
@@ -352,7 +376,7 @@ module mca_alloc
   assign tick      = ((prescaler & tick_mask) == tick_mask);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (alloc_reset) begin
       prescaler <= '0;
       now       <= '0;
     end else begin
@@ -376,7 +400,7 @@ module mca_alloc
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (alloc_reset) begin
       free_count <= FREE_BITS'(TOTAL_TAGS);
     end else begin
       free_count <= free_count + FREE_BITS'(freed_sum) - FREE_BITS'(r0_valid);
@@ -387,7 +411,7 @@ module mca_alloc
   // Assertions
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!alloc_reset) begin
       assert (!r0_valid || (|eligible)) else $error("alloc: request at R1 without an eligible bank");
       assert (!(r0_valid && r0_command)) else $error("alloc: request and command in one R1 slot");
       assert (!(req_ready && cmd_bubble)) else $error("alloc: request port open in a command slot");
@@ -395,6 +419,10 @@ module mca_alloc
       assert (!command_valid || (32'(command_bank) < NUM_BANKS)) else $error("alloc: command for a missing bank");
       assert (!(r0_valid && (free_count == '0))) else $error("alloc: free count underflow");
       assert (32'(free_count) <= TOTAL_TAGS) else $error("alloc: free count above the tag total");
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        assert (bank_has_free[b] == (~bank_free[b][BANK_FREE_BITS-1] & (|bank_free[b][BANK_FREE_BITS-2:0])))
+          else $error("alloc: bank %0d free flag differs from its count", b);
+      end
     end
   end
 
@@ -403,16 +431,16 @@ module mca_alloc
   // cycle after a reservation, and an advertisement changes within three
   // cycles of a take.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank_rules
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (alloc_reset)
       ($past(bank_has_free[b], 2) && !$past(take[b], 1)) |-> free_valid[b])
       else $error("alloc: bank %0d does not advertise a free tag", b);
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (alloc_reset)
       $fell(alloc_room[b]) |-> $past(reserve[b], 1))
       else $error("alloc: bank %0d lost allocation room without a reservation", b);
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (alloc_reset)
       ($past(take[b], 3) && free_valid[b]) |-> (free_index[b] != $past(grant_tag[INDEX_BITS-1:0], 3)))
       else $error("alloc: bank %0d still advertises a taken index", b);
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (alloc_reset)
       ($signed(bank_free[b]) <= $signed(BANK_FREE_BITS'(TAGS_PER_BANK))) && ($signed(bank_free[b]) >= -2))
       else $error("alloc: bank %0d free count out of range", b);
   end

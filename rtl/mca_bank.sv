@@ -45,12 +45,34 @@ module mca_bank
   // An ack travels as kind 0; the mask bus operations keep their codes
   localparam logic [1:0] KIND_ACK = 2'd0;
 
+  // The merge selects are copied per slice of the mask to bound their load
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = NUM_DESTS / SLICES;
+
+  // ---------------------------------------------------------------------------
+  // Local reset
+  // ---------------------------------------------------------------------------
+  // Last stage of the core reset synchronizer, one copy in every unit: set at
+  // once with the core reset and released one edge after it, so that the
+  // bank's own reset tree starts here and not at the top-level synchronizer.
+  logic bank_reset;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      bank_reset <= 1'b1;
+    end else begin
+      bank_reset <= 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
   logic [TAGS_PER_BANK-1:0][1:0] tag_state;
   logic [TAGS_PER_BANK-1:0]      free_tags;
   logic [INDEX_BITS-1:0]         taken_index;
+  logic [15:0]                   taken_row;
+  logic [15:0]                   taken_column;
 
   logic [63:0]                   read_data0;
   logic [63:0]                   read_data1;
@@ -71,6 +93,11 @@ module mca_bank
   logic                          b0_sel_ram0;
   logic                          b0_sel_ram1;
   logic                          b0_sel_new;
+  logic [SLICES-1:0]             b0_slice_m;
+  logic [SLICES-1:0]             b0_slice_w;
+  logic [SLICES-1:0]             b0_slice_ram0;
+  logic [SLICES-1:0]             b0_slice_ram1;
+  logic [SLICES-1:0]             b0_slice_new;
   logic [NUM_DESTS-1:0]          b0_operand;
   context_t                      b0_ctx;
 
@@ -79,7 +106,8 @@ module mca_bank
   logic [INDEX_BITS-1:0]         m_index;
   logic [NUM_DESTS-1:0]          m_mask;
   logic [1:0]                    m_state;
-  logic                          m_state_write;
+  logic [15:0]                   m_write_row;
+  logic [15:0]                   m_write_column;
   logic                          m_respond;
   logic [1:0]                    m_status;
   context_t                      m_ctx;
@@ -92,6 +120,7 @@ module mca_bank
   // Slot: operation in the crossbar or mask bus register
   // ---------------------------------------------------------------------------
   logic                          reserve_q;
+  logic                          reserve_index_q;
   logic                          mask_hit;
   logic                          slot_valid;
   logic [1:0]                    slot_kind;
@@ -104,20 +133,23 @@ module mca_bank
   logic                          slot_read;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reserve_q <= 1'b0;
+    if (bank_reset) begin
+      reserve_q       <= 1'b0;
+      reserve_index_q <= 1'b0;
     end else begin
-      reserve_q <= reserve;
+      reserve_q       <= reserve;
+      reserve_index_q <= reserve;
     end
   end
 
   // A mask bus operation for this bank always follows its reservation, so the
   // registered reservation selects it and the bank compare stays off the
-  // address path.
+  // address path. A copy of it drives only the index select, which leads to
+  // the state array read and the SRAM addresses.
   assign mask_hit   = reserve_q;
   assign slot_valid = bank_ack.valid | mask_hit;
   assign slot_kind  = mask_hit ? mask_bus.op : KIND_ACK;
-  assign slot_index = (bank_ack.index & {INDEX_BITS{bank_ack.valid}}) | (mask_bus.index & {INDEX_BITS{mask_hit}});
+  assign slot_index = (bank_ack.index & {INDEX_BITS{bank_ack.valid}}) | (mask_bus.index & {INDEX_BITS{reserve_index_q}});
 
   // The scrubber takes the context port and the state read in idle slots
   assign read_index = slot_valid ? slot_index : scrub_index;
@@ -144,6 +176,18 @@ module mca_bank
   assign slot_sel_m = b0_valid & (b0_index == slot_index);
   assign slot_sel_w = m_valid & (m_index == slot_index) & ~slot_sel_m;
   assign slot_read  = slot_valid & (slot_kind != OP_ALLOC);
+
+  logic slot_take_m;
+  logic slot_take_w;
+  logic slot_take_ram0;
+  logic slot_take_ram1;
+  logic slot_take_new;
+
+  assign slot_take_m    = slot_read & slot_sel_m;
+  assign slot_take_w    = slot_read & slot_sel_w;
+  assign slot_take_ram0 = slot_read & ~slot_sel_m & ~slot_sel_w & ~slot_index[0];
+  assign slot_take_ram1 = slot_read & ~slot_sel_m & ~slot_sel_w & slot_index[0];
+  assign slot_take_new  = slot_valid & (slot_kind == OP_ALLOC);
 
   // ---------------------------------------------------------------------------
   // Memories
@@ -186,30 +230,40 @@ module mca_bank
   logic b0_clk;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      b0_valid    <= 1'b0;
-      b0_visit    <= 1'b0;
-      b0_kind     <= KIND_ACK;
-      b0_index    <= '0;
-      b0_error    <= 1'b0;
-      b0_state    <= TAG_FREE;
-      b0_sel_m    <= 1'b0;
-      b0_sel_w    <= 1'b0;
-      b0_sel_ram0 <= 1'b0;
-      b0_sel_ram1 <= 1'b0;
-      b0_sel_new  <= 1'b0;
+    if (bank_reset) begin
+      b0_valid      <= 1'b0;
+      b0_visit      <= 1'b0;
+      b0_kind       <= KIND_ACK;
+      b0_index      <= '0;
+      b0_error      <= 1'b0;
+      b0_state      <= TAG_FREE;
+      b0_sel_m      <= 1'b0;
+      b0_sel_w      <= 1'b0;
+      b0_sel_ram0   <= 1'b0;
+      b0_sel_ram1   <= 1'b0;
+      b0_sel_new    <= 1'b0;
+      b0_slice_m    <= '0;
+      b0_slice_w    <= '0;
+      b0_slice_ram0 <= '0;
+      b0_slice_ram1 <= '0;
+      b0_slice_new  <= '0;
     end else begin
-      b0_valid    <= slot_valid;
-      b0_visit    <= ~slot_valid;
-      b0_kind     <= slot_kind;
-      b0_index    <= read_index;
-      b0_error    <= ~mask_hit & (bank_ack.status == CLASS_ERROR);
-      b0_state    <= tag_state[read_index];
-      b0_sel_m    <= slot_read & slot_sel_m;
-      b0_sel_w    <= slot_read & slot_sel_w;
-      b0_sel_ram0 <= slot_read & ~slot_sel_m & ~slot_sel_w & ~slot_index[0];
-      b0_sel_ram1 <= slot_read & ~slot_sel_m & ~slot_sel_w & slot_index[0];
-      b0_sel_new  <= slot_valid & (slot_kind == OP_ALLOC);
+      b0_valid      <= slot_valid;
+      b0_visit      <= ~slot_valid;
+      b0_kind       <= slot_kind;
+      b0_index      <= read_index;
+      b0_error      <= ~mask_hit & (bank_ack.status == CLASS_ERROR);
+      b0_state      <= tag_state[read_index];
+      b0_sel_m      <= slot_take_m;
+      b0_sel_w      <= slot_take_w;
+      b0_sel_ram0   <= slot_take_ram0;
+      b0_sel_ram1   <= slot_take_ram1;
+      b0_sel_new    <= slot_take_new;
+      b0_slice_m    <= {SLICES{slot_take_m}};
+      b0_slice_w    <= {SLICES{slot_take_w}};
+      b0_slice_ram0 <= {SLICES{slot_take_ram0}};
+      b0_slice_ram1 <= {SLICES{slot_take_ram1}};
+      b0_slice_new  <= {SLICES{slot_take_new}};
     end
   end
 
@@ -242,19 +296,49 @@ module mca_bank
   // B1: merge
   // ---------------------------------------------------------------------------
   // The loop M -> select -> AND -> M uses registered selects and operand only.
+  // Each slice of the mask has its own copy of the selects.
   logic [NUM_DESTS-1:0]  prior;
   logic [NUM_DESTS-1:0]  clear;
   logic [NUM_DESTS-1:0]  merged;
+  logic [NUM_DESTS-1:0]  slice_new;
   logic [1:0]            state_in;
   logic                  release_refused;
   logic                  cleared_set;
   logic                  already_clear;
   logic                  mask_zero;
 
-  assign prior = (m_mask     & {NUM_DESTS{b0_sel_m}})
-               | (w_mask     & {NUM_DESTS{b0_sel_w}})
-               | (read_data0 & {NUM_DESTS{b0_sel_ram0}})
-               | (read_data1 & {NUM_DESTS{b0_sel_ram1}});
+  always_comb begin
+    for (int i = 0; i < NUM_DESTS; i++) begin
+      prior[i]     = (m_mask[i]     & b0_slice_m[i / SLICE_BITS])
+                   | (w_mask[i]     & b0_slice_w[i / SLICE_BITS])
+                   | (read_data0[i] & b0_slice_ram0[i / SLICE_BITS])
+                   | (read_data1[i] & b0_slice_ram1[i / SLICE_BITS]);
+      slice_new[i] = b0_slice_new[i / SLICE_BITS];
+    end
+  end
+
+  // Zero and hit tests of every source in parallel, before the select, so
+  // that only one-bit results pass the select on the way to the outcome. A
+  // refused release clears nothing, and its outcome never reads mask_zero.
+  logic zero_m;
+  logic zero_w;
+  logic zero_ram0;
+  logic zero_ram1;
+  logic zero_new;
+  logic hit_m;
+  logic hit_w;
+  logic hit_ram0;
+  logic hit_ram1;
+
+  assign zero_m    = ~|(m_mask & ~b0_operand);
+  assign zero_w    = ~|(w_mask & ~b0_operand);
+  assign zero_ram0 = ~|(read_data0 & ~b0_operand);
+  assign zero_ram1 = ~|(read_data1 & ~b0_operand);
+  assign zero_new  = ~|b0_operand;
+  assign hit_m     = |(m_mask & b0_operand);
+  assign hit_w     = |(w_mask & b0_operand);
+  assign hit_ram0  = |(read_data0 & b0_operand);
+  assign hit_ram1  = |(read_data1 & b0_operand);
 
   always_comb begin
     if (b0_sel_m) begin
@@ -269,11 +353,16 @@ module mca_bank
   // A release on a tag that is not RETIRED must leave its mask alone
   assign release_refused = (b0_kind == OP_RELEASE) & (state_in != TAG_RETIRED);
   assign clear           = b0_operand & {NUM_DESTS{~release_refused}};
-  assign merged          = (prior & ~clear) | (b0_operand & {NUM_DESTS{b0_sel_new}});
+  assign merged          = (prior & ~clear) | (b0_operand & slice_new);
 
-  assign cleared_set   = |(prior & clear);
+  assign cleared_set   = ~release_refused
+                       & ((b0_sel_m & hit_m) | (b0_sel_w & hit_w) | (b0_sel_ram0 & hit_ram0) | (b0_sel_ram1 & hit_ram1));
   assign already_clear = |(~prior & clear);
-  assign mask_zero     = ~|merged;
+  assign mask_zero     = (b0_sel_m & zero_m)
+                       | (b0_sel_w & zero_w)
+                       | (b0_sel_ram0 & zero_ram0)
+                       | (b0_sel_ram1 & zero_ram1)
+                       | (b0_sel_new & zero_new);
 
   // ---------------------------------------------------------------------------
   // B1: outcome
@@ -347,15 +436,20 @@ module mca_bank
   // M register
   // ---------------------------------------------------------------------------
   // An operation that found its tag FREE writes no state, so it never undoes
-  // a take that landed behind its read.
+  // a take that landed behind its read. The state array's write address is
+  // kept decoded as a row and a column of sixteen each.
   logic m_clk;
+  logic state_write;
+
+  assign state_write = b0_valid & ((state_in != TAG_FREE) | (b0_kind == OP_ALLOC));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bank_reset) begin
       m_valid         <= 1'b0;
       m_index         <= '0;
       m_state         <= TAG_FREE;
-      m_state_write   <= 1'b0;
+      m_write_row     <= '0;
+      m_write_column  <= 16'd1;
       m_respond       <= 1'b0;
       m_status        <= RSP_OK;
       tag_freed       <= 1'b0;
@@ -366,7 +460,8 @@ module mca_bank
       m_valid         <= b0_valid;
       m_index         <= b0_index;
       m_state         <= state_out;
-      m_state_write   <= b0_valid & ((state_in != TAG_FREE) | (b0_kind == OP_ALLOC));
+      m_write_row     <= {15'b0, state_write} << b0_index[7:4];
+      m_write_column  <= 16'b1 << b0_index[3:0];
       m_respond       <= b0_valid & respond;
       m_status        <= status;
       tag_freed       <= b0_valid & freed;
@@ -411,14 +506,15 @@ module mca_bank
   // B2: tag state array
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bank_reset) begin
       tag_state <= '0;
     end else begin
-      if (m_state_write) begin
-        tag_state[m_index] <= m_state;
-      end
-      if (take) begin
-        tag_state[taken_index] <= TAG_ALLOC;
+      for (int i = 0; i < TAGS_PER_BANK; i++) begin
+        if (take && taken_row[i / 16] && taken_column[i % 16]) begin
+          tag_state[i] <= TAG_ALLOC;
+        end else if (m_write_row[i / 16] && m_write_column[i % 16]) begin
+          tag_state[i] <= m_state;
+        end
       end
     end
   end
@@ -430,13 +526,15 @@ module mca_bank
   end
 
   mca_bank_free u_free (
-    .clk         (clk),
-    .reset       (reset),
-    .free_tags   (free_tags),
-    .take        (take),
-    .free_valid  (free_valid),
-    .free_index  (free_index),
-    .taken_index (taken_index)
+    .clk          (clk),
+    .reset        (bank_reset),
+    .free_tags    (free_tags),
+    .take         (take),
+    .free_valid   (free_valid),
+    .free_index   (free_index),
+    .taken_index  (taken_index),
+    .taken_row    (taken_row),
+    .taken_column (taken_column)
   );
 
   // ---------------------------------------------------------------------------
@@ -448,7 +546,7 @@ module mca_bank
     .BANK_ID     (BANK_ID)
   ) u_rspbuf (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (bank_reset),
     .scan_en     (scan_en),
     .push        (m_respond),
     .push_ctx    (m_ctx),
@@ -478,7 +576,7 @@ module mca_bank
                  + 4'(ack_room | reserve);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bank_reset) begin
       ack_room   <= 1'b1;
       alloc_room <= 1'b1;
     end else begin
@@ -492,7 +590,7 @@ module mca_bank
   // ---------------------------------------------------------------------------
   mca_bank_scrub u_scrub (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (bank_reset),
     .scan_en        (scan_en),
     .slot_idle      (~slot_valid),
     .scrub_index    (scrub_index),
@@ -514,13 +612,18 @@ module mca_bank
   // Assertions
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!bank_reset) begin
       assert (reserve_q == (mask_bus.valid && (mask_bus.bank == 4'(BANK_ID))))
         else $error("bank %0d: mask bus operation without its reservation", BANK_ID);
       assert (!(reserve_q && bank_ack.valid)) else $error("bank %0d: ack in a reserved slot", BANK_ID);
+      assert (reserve_index_q == reserve_q) else $error("bank %0d: reservation copies differ", BANK_ID);
       assert (!take || reserve) else $error("bank %0d: take without reservation", BANK_ID);
       assert (pending <= 4'd8) else $error("bank %0d: response room over-committed", BANK_ID);
-      assert (!(take && m_state_write && (m_index == taken_index))) else $error("bank %0d: take meets a state write", BANK_ID);
+      assert (!(take && (|m_write_row) && (m_index == taken_index))) else $error("bank %0d: take meets a state write", BANK_ID);
+      assert ($onehot0(m_write_row) && $onehot(m_write_column)) else $error("bank %0d: state write address not one-hot", BANK_ID);
+      assert ((b0_slice_m == {SLICES{b0_sel_m}}) && (b0_slice_w == {SLICES{b0_sel_w}}) && (b0_slice_new == {SLICES{b0_sel_new}})
+              && (b0_slice_ram0 == {SLICES{b0_sel_ram0}}) && (b0_slice_ram1 == {SLICES{b0_sel_ram1}}))
+        else $error("bank %0d: merge select copies differ", BANK_ID);
       assert (!b0_valid || $onehot({b0_sel_m, b0_sel_w, b0_sel_ram0, b0_sel_ram1, b0_sel_new}))
         else $error("bank %0d: merge select not one-hot", BANK_ID);
       assert (!(b0_valid && (b0_kind == OP_ALLOC)) || (b0_state == TAG_ALLOC))

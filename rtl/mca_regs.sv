@@ -49,6 +49,21 @@ module mca_regs
 );
 
   // ---------------------------------------------------------------------------
+  // Local core reset
+  // ---------------------------------------------------------------------------
+  // Last stage of the core reset synchronizer, one copy in every unit: set at
+  // once with the core reset and released one edge after it
+  logic regs_core_reset;
+
+  always_ff @(posedge clk or posedge core_reset) begin
+    if (core_reset) begin
+      regs_core_reset <= 1'b1;
+    end else begin
+      regs_core_reset <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Crossing signals
   // ---------------------------------------------------------------------------
   // Every bus below is held in a register of its sending half while the
@@ -79,7 +94,7 @@ module mca_regs
   ) u_apb (
     .pclk                  (pclk),
     .apb_reset             (apb_reset),
-    .core_reset            (core_reset),
+    .core_reset            (regs_core_reset),
     .scan_en               (scan_en),
     .apb_sel               (apb_sel),
     .apb_enable            (apb_enable),
@@ -115,7 +130,7 @@ module mca_regs
     .NUM_BANKS             (NUM_BANKS)
   ) u_core (
     .clk                   (clk),
-    .core_reset            (core_reset),
+    .core_reset            (regs_core_reset),
     .apb_reset             (apb_reset),
     .scan_en               (scan_en),
     .config_request        (config_request),
