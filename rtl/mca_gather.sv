@@ -45,7 +45,9 @@ module mca_gather
       assign request[b] = head_valid[b][lane] & ~grant_q[b];
     end
 
-    // Banks above the last grant first, then from bank 0
+    // Banks above the last grant first, then from bank 0. The pointer moves
+    // one edge after the grant, which keeps rsp_ready off its path; the
+    // bank just granted is masked meanwhile.
     assign above_last   = ~(last_grant | (last_grant - 1'b1));
     assign request_high = request & above_last;
     assign pick_high    = request_high & ~(request_high - 1'b1);
@@ -73,8 +75,8 @@ module mca_gather
       end else begin
         grant_q       <= has_room ? grant : '0;
         grant_valid_q <= has_room & pick_valid;
-        if (has_room && pick_valid) begin
-          last_grant  <= grant;
+        if (grant_valid_q) begin
+          last_grant  <= grant_q;
         end
       end
     end
