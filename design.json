@@ -68,8 +68,10 @@
       "+test=timeout",
       "+test=rsp_stall",
       "+test=one_bank",
-      "+test=random"
-    ]
+      "+test=random",
+      "+test=models"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": null,

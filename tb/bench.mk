@@ -41,10 +41,13 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CELLS)
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-# A run passes only when its last line is BENCH PASS.
+# A run passes only when its last line is BENCH PASS. The simulator's own
+# closing lines start with '- ' and are skipped.
+BENCH_LAST = grep -v '^- ' $(1) | tail -n 1
+
 $(BENCH_DIR)/%.log: $(BENCH_BIN) FORCE
 	@$(BENCH_BIN) +test=$* +period_ns=0.8 > $@ 2>&1 || true
-	@if [ "$$(tail -n 1 $@)" = "BENCH PASS" ]; then echo "bench $*: pass"; else echo "bench $*: FAIL (see $@)"; fi
+	@if [ "$$($(call BENCH_LAST,$@))" = "BENCH PASS" ]; then echo "bench $*: pass"; else echo "bench $*: FAIL (see $@)"; fi
 
 .PHONY: bench bench-build
 bench-build: $(BENCH_BIN)
@@ -52,7 +55,7 @@ bench-build: $(BENCH_BIN)
 bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_TESTS)))
 	@grep -h '^FIGURE' $^ || true
 	@failed=0; for t in $(BENCH_TESTS); do \
-	  [ "$$(tail -n 1 $(BENCH_DIR)/$$t.log)" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  [ "$$($(call BENCH_LAST,$(BENCH_DIR)/$$t.log))" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "bench: $$failed of $(words $(BENCH_TESTS)) runs failed"; exit 1; fi; \
 	echo "bench: all $(words $(BENCH_TESTS)) runs pass"

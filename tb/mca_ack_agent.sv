@@ -66,7 +66,7 @@ module mca_ack_agent
   endfunction
 
   // ==========================================================================
-  // Queue helpers
+  // Queue functions
   // ==========================================================================
   function automatic void push_raw(int lane, logic [11:0] tag, logic [5:0] dest,
                                    logic [2:0] status, bit bad_parity, longint not_before);
