@@ -67,6 +67,7 @@ synth: $(SYNTH_NETLIST)
 -include flow/flow.mk
 include tools/equiv.mk
 include checks/checks.mk
+include checks/scan.mk
 
 # ============================================================================
 # Sign-off
@@ -100,7 +101,7 @@ all: synth bench final
 # What .ci/run calls on every landing. Each step runs even when an earlier
 # one failed, and the last line counts them. The layout goes as far as the
 # flow reaches.
-CI_STEPS ?= test synth place layout-check layout-check-bad early equiv equiv-fault xcheck xcheck-fault
+CI_STEPS ?= test synth place layout-check layout-check-bad scan-sim scan-sim-fault early equiv equiv-fault xcheck xcheck-fault
 
 ci:
 	@passed=0; failed=0; failures=""; \
