@@ -75,7 +75,10 @@ module mca
   bank_ack_t [NUM_BANKS-1:0]                  bank_ack;
   logic      [NUM_BANKS-1:0]                  ack_room;
   logic      [NUM_BANKS-1:0]                  alloc_room;
+  logic      [NUM_BANKS-1:0]                  spare_room;
+  logic      [NUM_BANKS-1:0]                  command_room;
   logic      [NUM_BANKS-1:0]                  reserve;
+  logic      [INDEX_BITS-1:0]                 reserve_index;
   logic      [NUM_BANKS-1:0]                  take;
   logic      [NUM_BANKS-1:0]                  free_valid;
   logic      [NUM_BANKS-1:0][INDEX_BITS-1:0]  free_index;
@@ -84,7 +87,7 @@ module mca
   logic      [7:0]                            now;
 
   logic      [NUM_BANKS-1:0][NUM_RSP_LANES-1:0] head_valid;
-  response_t [NUM_BANKS-1:0][NUM_RSP_LANES-1:0] head;
+  logic      [NUM_BANKS-1:0][NUM_RSP_LANES-1:0][RSP_BITS-1:0] head;
   logic      [NUM_BANKS-1:0][NUM_RSP_LANES-1:0] head_pop;
 
   logic      [NUM_LANES-1:0]                  drop_parity;
@@ -144,10 +147,12 @@ module mca
     .free_valid         (free_valid),
     .free_index         (free_index),
     .alloc_room         (alloc_room),
-    .ack_room           (ack_room),
+    .spare_room         (spare_room),
+    .command_room       (command_room),
     .tag_freed          (tag_freed),
     .take               (take),
     .reserve            (reserve),
+    .reserve_index      (reserve_index),
     .mask_bus           (mask_bus),
     .command_valid      (command_valid),
     .command            (command),
@@ -170,9 +175,12 @@ module mca
       .bank_ack         (bank_ack[b]),
       .mask_bus         (mask_bus),
       .reserve          (reserve[b]),
+      .reserve_index    (reserve_index),
       .take             (take[b]),
       .ack_room         (ack_room[b]),
       .alloc_room       (alloc_room[b]),
+      .spare_room       (spare_room[b]),
+      .command_room     (command_room[b]),
       .free_valid       (free_valid[b]),
       .free_index       (free_index[b]),
       .tag_freed        (tag_freed[b]),

@@ -17,10 +17,8 @@ module mca_ack_lane
   output logic                  ack_credit,
 
   // Slot write toward the bank columns
-  input  logic [15:0]           slot_busy,
-  output logic                  write_valid,
-  output logic [3:0]            write_bank,
-  output logic                  write_keep,
+  input  logic [NUM_BANKS-1:0]  slot_busy,
+  output logic [NUM_BANKS-1:0]  write_request,
   output logic [INDEX_BITS-1:0] write_index,
   output logic [3:0]            write_group,
   output logic [1:0]            write_status,
@@ -32,6 +30,8 @@ module mca_ack_lane
 );
 
   localparam int QUEUE_ENTRIES = LANE_CREDITS - 2;
+  localparam int PARITY_PARTS  = 3;
+  localparam int PART_BITS     = (ACK_BITS + PARITY_PARTS - 1) / PARITY_PARTS;
 
   // ---------------------------------------------------------------------------
   // Local reset
@@ -48,6 +48,16 @@ module mca_ack_lane
     end
   end
 
+  // The window and queue controls take a registered copy, so that neither
+  // reset net has a fan-out beyond twenty. The copy is released one edge
+  // later, while no ack can have arrived yet, because the first credit pulse
+  // comes after the release.
+  logic buffer_reset;
+
+  always_ff @(posedge clk) begin
+    buffer_reset <= lane_reset;
+  end
+
   // Entry fields written once, the group grows by merging
   typedef struct packed {
     logic [3:0]            bank;
@@ -56,19 +66,26 @@ module mca_ack_lane
   } entry_key_t;
 
   // ---------------------------------------------------------------------------
-  // A0: lane input register, checks and decode
+  // A0: lane input register and decode
   // ---------------------------------------------------------------------------
-  // The checks and the decode are done on the pins, so that the merge and
-  // slot decisions of A1 start from flops.
-  logic                in_valid;
-  logic                in_clk;
-  logic [2:0]          pin_status_code;
-  logic                parity_bad;
-  logic                destination_bad;
-  logic                bank_bad;
-  logic                flagged;
-  entry_key_t          in_key;
-  logic [3:0]          in_group;
+  // The pins arrive late in the cycle, so A0 keeps only a few gate levels:
+  // the parity is folded into three partial sums and finished in A1, and the
+  // bank is decoded in A1. in_match_key and in_match_group are copies that
+  // feed the merge compare and the decode alone, which would otherwise wait
+  // on the fan-out of the queue, window and slot loads.
+  logic                              in_valid;
+  logic                              in_clk;
+  logic [2:0]                        pin_status_code;
+  logic [1:0]                        pin_class;
+  logic [3:0]                        pin_group;
+  logic [PART_BITS*PARITY_PARTS-1:0] pin_bits;
+  logic [PARITY_PARTS-1:0]           in_parity;
+  logic                              destination_bad;
+  logic                              bank_bad;
+  entry_key_t                        in_key;
+  logic [3:0]                        in_group;
+  entry_key_t                        in_match_key;
+  logic [3:0]                        in_match_group;
 
   always_ff @(posedge clk) begin
     if (lane_reset) begin
@@ -86,25 +103,50 @@ module mca_ack_lane
   );
 
   assign pin_status_code = ack_data[ACK_STATUS_LSB+2:ACK_STATUS_LSB];
+  assign pin_bits        = (PART_BITS*PARITY_PARTS)'(ack_data);
+  assign pin_group       = 4'b0001 << ack_data[ACK_DEST_LSB+1:ACK_DEST_LSB];
+  assign pin_class       = (pin_status_code == ACK_STATUS_OK)    ? CLASS_OK    :
+                           (pin_status_code == ACK_STATUS_RETRY) ? CLASS_RETRY : CLASS_ERROR;
 
   always_ff @(posedge in_clk) begin
-    parity_bad      <= ^ack_data;
+    for (int part = 0; part < PARITY_PARTS; part++) begin
+      in_parity[part] <= ^pin_bits[PART_BITS*part +: PART_BITS];
+    end
     destination_bad <= ack_data[ACK_DEST_LSB+5:ACK_DEST_LSB+2] != 4'(LANE);
     bank_bad        <= {1'b0, ack_data[11:8]} >= 5'(NUM_BANKS);
     in_key.bank     <= ack_data[11:8];
     in_key.index    <= ack_data[7:0];
-    in_key.status   <= (pin_status_code == ACK_STATUS_OK)    ? CLASS_OK    :
-                       (pin_status_code == ACK_STATUS_RETRY) ? CLASS_RETRY : CLASS_ERROR;
-    in_group        <= 4'b0001 << ack_data[ACK_DEST_LSB+1:ACK_DEST_LSB];
+    in_key.status   <= pin_class;
+    in_match_key    <= {ack_data[11:8], ack_data[7:0], pin_class};
+    in_group        <= pin_group;
+    in_match_group  <= pin_group;
   end
 
-  assign flagged = parity_bad | destination_bad | bank_bad;
+  // ---------------------------------------------------------------------------
+  // A1: checks and bank decode
+  // ---------------------------------------------------------------------------
+  logic                 parity_bad;
+  logic                 flagged;
+  logic [NUM_BANKS-1:0] in_select;
+
+  assign parity_bad = ^in_parity;
+  assign flagged    = parity_bad | destination_bad | bank_bad;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      in_select[bank] = in_match_key.bank == 4'(bank);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Buffer state: two-entry dispatch window and the queue behind it
   // ---------------------------------------------------------------------------
+  // Window entries hold their bank one-hot, so that the busy look-up and the
+  // slot request are AND-OR terms on the slot flags that cross the strip.
   logic [1:0]                        window_valid;
-  entry_key_t [1:0]                  window_key;
+  logic [1:0][INDEX_BITS-1:0]        window_index;
+  logic [1:0][1:0]                   window_status;
+  logic [1:0][NUM_BANKS-1:0]         window_select;
   logic [1:0][3:0]                   window_group;
   logic                              window_older;
 
@@ -113,6 +155,7 @@ module mca_ack_lane
   logic [QUEUE_ENTRIES-1:0]          queue_head;
   logic [QUEUE_ENTRIES-1:0]          queue_tail;
   logic [QUEUE_ENTRIES-1:0]          queue_fill;
+  logic                              queue_holding;
 
   // Newest entry, kept for the merge compare
   logic                              last_valid;
@@ -121,6 +164,7 @@ module mca_ack_lane
 
   logic                              buffer_empty;
   logic                              queue_empty;
+  logic                              queue_single;
   logic                              first_window;
   logic                              newest_window;
   logic [QUEUE_ENTRIES-1:0]          queue_newest;
@@ -129,6 +173,7 @@ module mca_ack_lane
 
   assign buffer_empty  = ~|window_valid;
   assign queue_empty   = ~queue_fill[0];
+  assign queue_single  = queue_fill[0] & ~queue_fill[1];
   assign first_window  = (&window_valid) ? window_older  : window_valid[1];
   assign newest_window = (&window_valid) ? ~window_older : window_valid[1];
   assign queue_newest  = {queue_tail[0], queue_tail[QUEUE_ENTRIES-1:1]};
@@ -151,7 +196,7 @@ module mca_ack_lane
   logic       merge_queue;
   logic [1:0] merge_window;
 
-  assign merge = in_valid & ~flagged & last_valid & (in_key == last_key) & ~|(in_group & last_group);
+  assign merge = in_valid & ~flagged & last_valid & (in_match_key == last_key) & ~|(in_match_group & last_group);
 
   assign merge_group     = merge ? in_group : 4'b0000;
   assign merge_queue     = merge & ~queue_empty;
@@ -161,105 +206,136 @@ module mca_ack_lane
   // ---------------------------------------------------------------------------
   // A1: slot write, straight from the input or from the window
   // ---------------------------------------------------------------------------
-  logic       direct;
-  logic       direct_taken;
-  logic [1:0] window_free;
-  logic [1:0] dispatch_select;
-  logic       dispatch;
+  // Every decision here waits on the slot flags from the columns, so the
+  // terms behind them are prepared from local flops and the flags only pick.
+  logic            busy_in;
+  logic [1:0]      busy_window;
+  logic            direct_request;
+  logic            slot_took_in;
+  logic [1:0]      window_free;
+  logic [1:0]      dispatch_select;
+  logic            dispatch;
+  logic [1:0][3:0] window_write_group;
 
-  // The slot decides the load on its own busy flag, so the lane needs the
-  // flag only to know what was taken.
-  assign direct       = in_valid & buffer_empty;
-  assign direct_taken = direct & (flagged | ~slot_busy[in_key.bank]);
+  assign busy_in        = |(slot_busy & in_select);
+  assign busy_window[0] = |(slot_busy & window_select[0]);
+  assign busy_window[1] = |(slot_busy & window_select[1]);
+
+  // A flagged ack never requests a slot. The column loads a requested slot
+  // only when it is free, so the lane needs the flag only to know what was
+  // taken.
+  assign direct_request = in_valid & buffer_empty & ~flagged;
+  assign slot_took_in   = direct_request & ~busy_in;
 
   // The older entry goes first, the newer one may pass it
-  assign window_free[0]     = window_valid[0] & ~slot_busy[window_key[0].bank];
-  assign window_free[1]     = window_valid[1] & ~slot_busy[window_key[1].bank];
+  assign window_free[0]     = window_valid[0] & ~busy_window[0];
+  assign window_free[1]     = window_valid[1] & ~busy_window[1];
   assign dispatch_select[0] = window_free[0] & ~(window_free[1] & first_window);
   assign dispatch_select[1] = window_free[1] & ~(window_free[0] & ~first_window);
   assign dispatch           = |dispatch_select;
 
-  entry_key_t write_key;
-
-  assign write_valid  = direct | dispatch;
-  assign write_key    = direct ? in_key : (dispatch_select[1] ? window_key[1] : window_key[0]);
-  assign write_bank   = write_key.bank;
-  assign write_index  = write_key.index;
-  assign write_status = write_key.status;
-
-  // A flagged ack leaves its slot empty. The keep bit comes late from the
-  // parity tree and goes only to the slot's valid flop.
-  assign write_keep = ~direct | ~(parity_bad | destination_bad);
-
   // An ack merging into an entry that moves out now rides along with it
-  always_comb begin
-    if (direct) begin
-      write_group = in_group;
-    end else if (dispatch_select[1]) begin
-      write_group = window_group[1] | (merge_window[1] ? in_group : 4'b0000);
-    end else begin
-      write_group = window_group[0] | (merge_window[0] ? in_group : 4'b0000);
-    end
-  end
+  assign window_write_group[0] = window_group[0] | (merge_window[0] ? in_group : 4'b0000);
+  assign window_write_group[1] = window_group[1] | (merge_window[1] ? in_group : 4'b0000);
+
+  // At most one source is live: the input only into an empty buffer
+  assign write_request = (in_select        & {NUM_BANKS{direct_request}})
+                       | (window_select[0] & {NUM_BANKS{dispatch_select[0]}})
+                       | (window_select[1] & {NUM_BANKS{dispatch_select[1]}});
+
+  assign write_index   = (in_key.index     & {INDEX_BITS{buffer_empty}})
+                       | (window_index[0]  & {INDEX_BITS{dispatch_select[0]}})
+                       | (window_index[1]  & {INDEX_BITS{dispatch_select[1]}});
+
+  assign write_status  = (in_key.status    & {2{buffer_empty}})
+                       | (window_status[0] & {2{dispatch_select[0]}})
+                       | (window_status[1] & {2{dispatch_select[1]}});
+
+  assign write_group   = (in_group              & {4{buffer_empty}})
+                       | (window_write_group[0] & {4{dispatch_select[0]}})
+                       | (window_write_group[1] & {4{dispatch_select[1]}});
 
   // ---------------------------------------------------------------------------
   // A1: queueing
   // ---------------------------------------------------------------------------
-  logic       in_taken;
-  logic       enqueue;
-  logic [1:0] window_remaining;
-  logic       refill;
-  logic       enqueue_window;
-  logic       enqueue_window_place;
-  logic       push;
-  logic       pop;
-  logic [1:0] window_load;
-  entry_key_t load_key;
-  logic [3:0] load_group;
-  logic       last_leaves;
-  logic       queue_single;
+  // The controls are written out per window occupancy, using the invariants
+  // checked below (the queue holds entries only behind a full window, and an
+  // empty buffer has no newest entry), so that the merge result and the slot
+  // flags each pass through two or three gates only.
+  logic                  arriving;
+  logic                  in_taken;
+  logic                  enqueue;
+  logic                  window_single0;
+  logic                  window_single1;
+  logic                  window_both;
+  logic [1:0]            window_remaining;
+  logic                  push;
+  logic                  pop;
+  logic                  fill_up;
+  logic                  fill_down;
+  logic [1:0]            window_load;
+  logic [INDEX_BITS-1:0] load_index;
+  logic [1:0]            load_status;
+  logic [NUM_BANKS-1:0]  load_select;
+  logic [3:0]            load_group;
+  logic                  last_leaves;
 
-  assign in_taken = direct_taken | (in_valid & flagged) | merge;
-  assign enqueue  = in_valid & ~in_taken;
+  // An ack that needs a place: neither dropped nor merged
+  assign arriving = in_valid & ~flagged & ~merge;
+  assign in_taken = (in_valid & flagged) | merge | slot_took_in;
+  assign enqueue  = arriving & ~slot_took_in;
 
-  // The queue holds entries only behind a full window
-  assign window_remaining     = window_valid & ~dispatch_select;
-  assign refill               = dispatch & ~queue_empty;
-  assign queue_single         = queue_fill[0] & ~queue_fill[1];
-  assign enqueue_window       = enqueue & queue_empty & ~&window_remaining;
-  assign enqueue_window_place = window_remaining[0];
-  assign push                 = enqueue & ~enqueue_window;
-  assign pop                  = refill;
+  assign window_single0   = window_valid[0] & ~window_valid[1];
+  assign window_single1   = window_valid[1] & ~window_valid[0];
+  assign window_both      = &window_valid;
+  assign window_remaining = window_valid & ~dispatch_select;
 
-  assign window_load[0] = (refill & dispatch_select[0]) | (enqueue_window & ~enqueue_window_place);
-  assign window_load[1] = (refill & dispatch_select[1]) | (enqueue_window & enqueue_window_place);
+  // An arriving ack takes the window place that a dispatch frees or that is
+  // empty, the lower one first, and queues only behind a full window. A
+  // dispatch refills its place from the queue head.
+  assign window_load[0] = (buffer_empty & arriving & busy_in)
+                        | (window_single1 & arriving)
+                        | (dispatch_select[0] & (arriving | ~queue_empty));
+  assign window_load[1] = (window_single0 & arriving & ~dispatch_select[0])
+                        | (dispatch_select[1] & ((arriving & window_both) | ~queue_empty));
 
-  // A merge into a single queued entry follows it into the window
-  assign load_key   = refill ? queue_head_key : in_key;
-  assign load_group = refill ? (queue_head_group | (queue_single ? merge_group : 4'b0000)) : in_group;
+  assign push      = arriving & window_both & (~queue_empty | ~dispatch);
+  assign pop       = dispatch & ~queue_empty;
+  assign fill_up   = arriving & window_both & ~dispatch;
+  assign fill_down = dispatch & ~queue_empty & ~arriving;
+
+  // A window place is loaded from the queue whenever the queue holds an entry
+  // and from the input otherwise, so the source is known before the flags. A
+  // merge into a single queued entry follows it into the window.
+  assign load_index  = queue_holding ? queue_head_key.index  : in_key.index;
+  assign load_status = queue_holding ? queue_head_key.status : in_key.status;
+  assign load_select = queue_holding ? NUM_BANKS'(1) << queue_head_key.bank : in_select;
+  assign load_group  = queue_holding ? queue_head_group | (queue_single ? merge_group : 4'b0000) : in_group;
 
   assign last_leaves = last_valid & queue_empty & dispatch_select[newest_window];
 
   // ---------------------------------------------------------------------------
   // Window registers
   // ---------------------------------------------------------------------------
+  // window_older is read only while both places are valid. With both valid
+  // a dispatch of one place makes the other the older, and with one valid
+  // the arriving ack takes the other place, so only the dispatch selects act.
+  logic window_older_next;
+
+  assign window_older_next = window_both ? (dispatch_select[0] | (window_older & ~dispatch_select[1])) : window_single1;
+
   always_ff @(posedge clk) begin
-    if (lane_reset) begin
+    if (buffer_reset) begin
       window_valid <= 2'b00;
       window_older <= 1'b0;
     end else begin
       window_valid <= window_remaining | window_load;
-      if (window_load[0]) begin
-        window_older <= window_remaining[1];
-      end else if (window_load[1]) begin
-        window_older <= ~window_remaining[0];
-      end
+      window_older <= window_older_next;
     end
   end
 
   for (genvar k = 0; k < 2; k++) begin : gen_window
-    logic       window_clk;
-    entry_key_t window_key_q;
+    logic window_clk;
 
     mca_clock_gate u_window_gate (
       .clk       (clk),
@@ -269,16 +345,17 @@ module mca_ack_lane
     );
 
     always_ff @(posedge window_clk) begin
-      window_key_q <= load_key;
+      window_index[k]  <= load_index;
+      window_status[k] <= load_status;
+      window_select[k] <= load_select;
     end
 
-    assign window_key[k] = window_key_q;
-
+    // The kept group is ready before the load decision, which picks last
     always_ff @(posedge clk) begin
       if (window_load[k]) begin
         window_group[k] <= load_group;
-      end else if (merge_window[k]) begin
-        window_group[k] <= window_group[k] | in_group;
+      end else begin
+        window_group[k] <= window_write_group[k];
       end
     end
   end
@@ -286,12 +363,14 @@ module mca_ack_lane
   // ---------------------------------------------------------------------------
   // Queue registers
   // ---------------------------------------------------------------------------
-  // The fill level is a thermometer code
+  // The fill level is a thermometer code. queue_holding is a copy of its
+  // first bit that drives only the window load select, which is 24 bits wide.
   always_ff @(posedge clk) begin
-    if (lane_reset) begin
-      queue_head <= QUEUE_ENTRIES'(1);
-      queue_tail <= QUEUE_ENTRIES'(1);
-      queue_fill <= '0;
+    if (buffer_reset) begin
+      queue_head    <= QUEUE_ENTRIES'(1);
+      queue_tail    <= QUEUE_ENTRIES'(1);
+      queue_fill    <= '0;
+      queue_holding <= 1'b0;
     end else begin
       if (push) begin
         queue_tail <= {queue_tail[QUEUE_ENTRIES-2:0], queue_tail[QUEUE_ENTRIES-1]};
@@ -299,17 +378,19 @@ module mca_ack_lane
       if (pop) begin
         queue_head <= {queue_head[QUEUE_ENTRIES-2:0], queue_head[QUEUE_ENTRIES-1]};
       end
-      if (push && !pop) begin
-        queue_fill <= {queue_fill[QUEUE_ENTRIES-2:0], 1'b1};
-      end else if (pop && !push) begin
-        queue_fill <= {1'b0, queue_fill[QUEUE_ENTRIES-1:1]};
+      if (fill_up) begin
+        queue_fill    <= {queue_fill[QUEUE_ENTRIES-2:0], 1'b1};
+        queue_holding <= 1'b1;
+      end else if (fill_down) begin
+        queue_fill    <= {1'b0, queue_fill[QUEUE_ENTRIES-1:1]};
+        queue_holding <= queue_fill[1];
       end
     end
   end
 
   for (genvar j = 0; j < QUEUE_ENTRIES; j++) begin : gen_queue
-    logic queue_write;
-    logic queue_merge;
+    logic       queue_write;
+    logic       queue_merge;
     logic       queue_clk;
     entry_key_t queue_key_q;
 
@@ -419,23 +500,50 @@ module mca_ack_lane
   // ---------------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!lane_reset) begin
-      assert (!(push && queue_fill[QUEUE_ENTRIES-1]))
-        else $error("ack lane %0d: queue overflow", LANE);
-      assert ($onehot(queue_head) && $onehot(queue_tail))
-        else $error("ack lane %0d: queue pointer not one-hot", LANE);
-      assert (queue_empty || (&window_valid))
-        else $error("ack lane %0d: queue in use behind a free window place", LANE);
-      assert (!last_valid || !buffer_empty)
-        else $error("ack lane %0d: newest entry missing", LANE);
-      assert (!(direct && dispatch))
-        else $error("ack lane %0d: two slot writes", LANE);
-      assert (!(&dispatch_select))
-        else $error("ack lane %0d: both window entries selected", LANE);
-      assert (credit_pending <= 4'(LANE_CREDITS))
-        else $error("ack lane %0d: more credits owed than the sender holds", LANE);
-    end
-  end
+  // Disabled until the reset is known low, so that a four-state start with an
+  // unknown reset does not fire them.
+  no_queue_overflow : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    !(push && queue_fill[QUEUE_ENTRIES-1]))
+    else $error("ack lane %0d: queue overflow", LANE);
+
+  queue_pointers_onehot : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    $onehot(queue_head) && $onehot(queue_tail))
+    else $error("ack lane %0d: queue pointer not one-hot", LANE);
+
+  queue_behind_full_window : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    queue_empty || (&window_valid))
+    else $error("ack lane %0d: queue in use behind a free window place", LANE);
+
+  newest_entry_held : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    !last_valid || !buffer_empty)
+    else $error("ack lane %0d: newest entry missing", LANE);
+
+  one_slot_write : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    $onehot0(write_request) && !(direct_request && dispatch))
+    else $error("ack lane %0d: two slot writes", LANE);
+
+  fill_follows_pointers : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    (fill_up == (push && !pop)) && (fill_down == (pop && !push)))
+    else $error("ack lane %0d: queue fill and pointers differ", LANE);
+
+  one_window_load : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    !(&window_load))
+    else $error("ack lane %0d: window load not unique", LANE);
+
+  one_window_dispatch : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    !(&dispatch_select))
+    else $error("ack lane %0d: both window entries selected", LANE);
+
+  match_group_copy : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    !in_valid || ((in_match_key == in_key) && (in_match_group == in_group)))
+    else $error("ack lane %0d: input group copies differ", LANE);
+
+  holding_copy : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    queue_holding == queue_fill[0])
+    else $error("ack lane %0d: queue fill copies differ", LANE);
+
+  credits_bounded : assert property (@(posedge clk) disable iff (lane_reset !== 1'b0)
+    credit_pending <= 4'(LANE_CREDITS))
+    else $error("ack lane %0d: more credits owed than the sender holds", LANE);
 
 endmodule

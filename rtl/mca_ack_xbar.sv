@@ -27,24 +27,22 @@ module mca_ack_xbar
 );
 
   // ---------------------------------------------------------------------------
-  // Slot write buses, one per lane, and busy flags back
+  // Slot write buses, one per lane, with a request per bank, and busy flags
   // ---------------------------------------------------------------------------
-  logic [NUM_LANES-1:0]                 write_valid;
-  logic [NUM_LANES-1:0][3:0]            write_bank;
-  logic [NUM_LANES-1:0]                 write_keep;
+  logic [NUM_LANES-1:0][NUM_BANKS-1:0]  write_request;
   logic [NUM_LANES-1:0][INDEX_BITS-1:0] write_index;
   logic [NUM_LANES-1:0][3:0]            write_group;
   logic [NUM_LANES-1:0][1:0]            write_status;
 
+  logic [NUM_BANKS-1:0][NUM_LANES-1:0]  column_request;
   logic [NUM_BANKS-1:0][NUM_LANES-1:0]  slot_valid;
-  logic [NUM_LANES-1:0][15:0]           slot_busy;
+  logic [NUM_LANES-1:0][NUM_BANKS-1:0]  slot_busy;
 
-  // Banks above NUM_BANKS have no slots and never look busy
   always_comb begin
-    slot_busy = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        slot_busy[lane][bank] = slot_valid[bank][lane];
+        column_request[bank][lane] = write_request[lane][bank];
+        slot_busy[lane][bank]      = slot_valid[bank][lane];
       end
     end
   end
@@ -64,9 +62,7 @@ module mca_ack_xbar
       .ack_data         (ack_data[lane*ACK_BITS +: ACK_BITS]),
       .ack_credit       (ack_credit[lane]),
       .slot_busy        (slot_busy[lane]),
-      .write_valid      (write_valid[lane]),
-      .write_bank       (write_bank[lane]),
-      .write_keep       (write_keep[lane]),
+      .write_request    (write_request[lane]),
       .write_index      (write_index[lane]),
       .write_group      (write_group[lane]),
       .write_status     (write_status[lane]),
@@ -86,9 +82,7 @@ module mca_ack_xbar
       .clk              (clk),
       .reset            (reset),
       .scan_en          (scan_en),
-      .write_valid      (write_valid),
-      .write_bank       (write_bank),
-      .write_keep       (write_keep),
+      .write_request    (column_request[bank]),
       .write_index      (write_index),
       .write_group      (write_group),
       .write_status     (write_status),

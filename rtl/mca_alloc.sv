@@ -21,10 +21,12 @@ module mca_alloc
   input  logic [NUM_BANKS-1:0]                 free_valid,
   input  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] free_index,
   input  logic [NUM_BANKS-1:0]                 alloc_room,
-  input  logic [NUM_BANKS-1:0]                 ack_room,
+  input  logic [NUM_BANKS-1:0]                 spare_room,
+  input  logic [NUM_BANKS-1:0]                 command_room,
   input  logic [NUM_BANKS-1:0]                 tag_freed,
   output logic [NUM_BANKS-1:0]                 take,
   output logic [NUM_BANKS-1:0]                 reserve,
+  output logic [INDEX_BITS-1:0]                reserve_index,
   output mask_bus_t                            mask_bus,
 
   // Commands from the register file
@@ -39,7 +41,8 @@ module mca_alloc
 );
 
   localparam int BANK_BITS      = 4;
-  localparam int PRESCALE_BITS  = 8 + 15;
+  localparam int LOW_BITS       = 8;
+  localparam int HIGH_BITS      = 15;
   localparam int TOTAL_TAGS     = NUM_BANKS * TAGS_PER_BANK;
   localparam int FREED_BITS     = $clog2(NUM_BANKS + 1);
 
@@ -96,8 +99,39 @@ module mca_alloc
   end
 
   // ---------------------------------------------------------------------------
+  // Bank advertisements
+  // ---------------------------------------------------------------------------
+  // The banks' flags and free indices cross the die into these registers, so
+  // the choice below starts from local flops. The choice at edge e thus sees
+  // the advertisement of cycle e-2. A bank advertises a new index one edge
+  // after its take, and the skip of three edges covers both delays. The
+  // reset values are those of the banks' flags.
+  logic [NUM_BANKS-1:0]                 free_valid_q;
+  logic [NUM_BANKS-1:0][INDEX_BITS-1:0] free_index_q;
+  logic [NUM_BANKS-1:0]                 alloc_room_q;
+  logic [NUM_BANKS-1:0]                 spare_room_q;
+  logic [NUM_BANKS-1:0]                 command_room_q;
+
+  always_ff @(posedge clk) begin
+    if (alloc_reset) begin
+      free_valid_q   <= '1;
+      free_index_q   <= '0;
+      alloc_room_q   <= '1;
+      spare_room_q   <= '1;
+      command_room_q <= '1;
+    end else begin
+      free_valid_q   <= free_valid;
+      free_index_q   <= free_index;
+      alloc_room_q   <= alloc_room;
+      spare_room_q   <= spare_room;
+      command_room_q <= command_room;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // R1: bank choice
   // ---------------------------------------------------------------------------
+  logic [NUM_BANKS-1:0]  reserved;
   logic [NUM_BANKS-1:0]  reserve_q;
   logic [NUM_BANKS-1:0]  reserve_qq;
   logic [NUM_BANKS-1:0]  recent;
@@ -110,14 +144,15 @@ module mca_alloc
   logic [BANK_BITS-1:0]  pick_bank;
   logic [INDEX_BITS-1:0] pick_index;
 
-  // reserve, reserve_q and reserve_qq hold the banks reserved at the last three edges
-  assign recent   = reserve | reserve_q | reserve_qq;
-  assign eligible = free_valid & alloc_room & ~recent;
+  // reserved (a local copy of reserve), reserve_q and reserve_qq hold the
+  // banks reserved at the last three edges
+  assign recent   = reserved | reserve_q | reserve_qq;
+  assign eligible = free_valid_q & alloc_room_q & ~recent;
 
   // Round robin: banks above the last chosen one first
   assign eligible_high = eligible & above_last;
-  assign pick_high     = eligible_high & ~(eligible_high - 1'b1);
-  assign pick_any      = eligible & ~(eligible - 1'b1);
+  assign pick_high     = NUM_BANKS'(lowest_one(16'(eligible_high)));
+  assign pick_any      = NUM_BANKS'(lowest_one(16'(eligible)));
   assign pick          = (|eligible_high) ? pick_high : pick_any;
 
   always_comb begin
@@ -127,7 +162,7 @@ module mca_alloc
       if (pick[b]) begin
         pick_bank  = BANK_BITS'(b);
       end
-      pick_index = pick_index | (free_index[b] & {INDEX_BITS{pick[b]}});
+      pick_index = pick_index | (free_index_q[b] & {INDEX_BITS{pick[b]}});
     end
   end
 
@@ -136,7 +171,7 @@ module mca_alloc
   // ---------------------------------------------------------------------------
   logic [BANK_BITS-1:0]  command_bank;
   logic [NUM_BANKS-1:0]  command_select;
-  logic                  command_room;
+  logic                  command_fits;
   logic                  command_go;
   logic [NUM_DESTS-1:0]  command_mask;
 
@@ -149,9 +184,10 @@ module mca_alloc
     end
   end
 
-  // A bank reserved at the last edge shows an ack_room that does not count it yet
-  assign command_room = |(command_select & ack_room & ~reserve);
-  assign command_go   = r0_command & command_valid & command_room;
+  // The registered command_room of the bank is two edges old here. It is
+  // set only while the bank leaves room for the two slots it cannot see yet.
+  assign command_fits = |(command_select & command_room_q);
+  assign command_go   = r0_command & command_valid & command_fits;
 
   always_comb begin
     command_mask = '0;
@@ -164,7 +200,6 @@ module mca_alloc
   logic                  r1_valid;
   logic [BANK_BITS-1:0]  r1_bank;
   logic [1:0]            r1_op;
-  logic [INDEX_BITS-1:0] r1_index;
   logic [NUM_DESTS-1:0]  r1_mask;
   context_t              r1_context;
   logic                  r1_load;
@@ -180,6 +215,7 @@ module mca_alloc
       grant_valid   <= 1'b0;
       take          <= '0;
       reserve       <= '0;
+      reserved      <= '0;
       reserve_q     <= '0;
       reserve_qq    <= '0;
       above_last    <= '1;
@@ -191,7 +227,8 @@ module mca_alloc
       grant_valid   <= r0_valid;
       take          <= alloc_select;
       reserve       <= alloc_select | (command_select & {NUM_BANKS{command_go}});
-      reserve_q     <= reserve;
+      reserved      <= alloc_select | (command_select & {NUM_BANKS{command_go}});
+      reserve_q     <= reserved;
       reserve_qq    <= reserve_q;
       command_taken <= command_go;
       r1_valid      <= r1_load;
@@ -224,9 +261,12 @@ module mca_alloc
     .gated_clk (r1_clk)
   );
 
-  // A command carries only the fields its op uses
+  // A command carries only the fields its op uses. Its index goes to the
+  // banks one edge ahead of the mask bus, on its own register. A bank takes
+  // an allocation's index from its own record of the taken tag, so no bank
+  // choice reaches this register.
   always_ff @(posedge r1_clk) begin
-    r1_index                 <= r0_valid ? pick_index : command.tag[INDEX_BITS-1:0];
+    reserve_index            <= command.tag[INDEX_BITS-1:0];
     r1_mask                  <= r0_valid ? r0_request[NUM_DESTS-1:0] : command_mask;
     r1_context.stamp         <= r0_stamp;
     r1_context.flush_ordered <= r0_request[87];
@@ -240,7 +280,6 @@ module mca_alloc
   logic                  mask_valid;
   logic [BANK_BITS-1:0]  mask_bank;
   logic [1:0]            mask_op;
-  logic [INDEX_BITS-1:0] mask_index;
   logic [NUM_DESTS-1:0]  mask_bits;
   context_t              mask_context;
   logic                  mask_bus_clk;
@@ -265,12 +304,11 @@ module mca_alloc
   );
 
   always_ff @(posedge mask_bus_clk) begin
-    mask_index   <= r1_index;
     mask_bits    <= r1_mask;
     mask_context <= r1_context;
   end
 
-  assign mask_bus = {mask_valid, mask_bank, mask_op, mask_index, mask_bits, mask_context};
+  assign mask_bus = {mask_valid, mask_bank, mask_op, mask_bits, mask_context};
 
   // ---------------------------------------------------------------------------
   // Free tags per bank
@@ -312,17 +350,24 @@ module mca_alloc
   // ---------------------------------------------------------------------------
   // req_ready look-ahead
   // ---------------------------------------------------------------------------
-  // Planned in cycle c for the R1 edge c+3. A bank is counted when it holds a
-  // free tag, has allocation room and was not reserved at the last edge: its
-  // free tag is advertised by cycle c+2 and its room lasts until it is
-  // reserved again. The R1 edges c+1 and c+2 may each use up one such bank.
+  // Planned in cycle c for the R1 edge c+3, whose choice sees the banks'
+  // flags of cycle c+1. A bank is counted when it holds a free tag and was
+  // not reserved at the last edge: its free tag is then advertised in cycle
+  // c+1. Its allocation room of cycle c+1 follows from the registered flags.
+  // Room falls only after a reservation, so a bank not reserved at edge c-1
+  // keeps the room it had. For a bank reserved at edge c-1, spare_room of
+  // cycle c-1 (six entries or fewer committed) leaves room for that
+  // reservation and one more. The R1 edges c+1 and c+2 may each use up one
+  // such bank.
+  logic [NUM_BANKS-1:0]  room_ahead;
   logic [NUM_BANKS-1:0]  settled;
   logic [1:0]            settled_count;
   logic [1:0]            pending;
   logic                  enough;
   logic                  plan_bubble;
 
-  assign settled = bank_has_free & alloc_room & ~reserve;
+  assign room_ahead = (reserve_q & spare_room_q) | (~reserve_q & alloc_room_q);
+  assign settled    = bank_has_free & room_ahead & ~reserved;
 
   // Count of settled banks, saturating at three
   always_comb begin
@@ -347,7 +392,7 @@ module mca_alloc
   assign enough  = settled_count > pending;
 
   // One R1 edge without a request for a pending command
-  assign plan_bubble = command_valid & ~command_taken & ~cmd_bubble & ~r0_command & (|(command_select & ack_room));
+  assign plan_bubble = command_valid & ~command_taken & ~cmd_bubble & ~r0_command & command_fits;
 
   always_ff @(posedge clk) begin
     if (alloc_reset) begin
@@ -368,21 +413,30 @@ module mca_alloc
   // ---------------------------------------------------------------------------
   // Tick counter
   // ---------------------------------------------------------------------------
-  logic [PRESCALE_BITS-1:0] prescaler;
-  logic [PRESCALE_BITS-1:0] tick_mask;
-  logic                     tick;
+  // The prescaler is split after its low eight bits, which every tick
+  // needs, so no carry runs through all 23 bits in one cycle.
+  logic [LOW_BITS-1:0]  prescale_low;
+  logic [HIGH_BITS-1:0] prescale_high;
+  logic [HIGH_BITS-1:0] high_mask;
+  logic                 low_wrap;
+  logic                 tick;
 
-  assign tick_mask = (PRESCALE_BITS'(1) << (5'd8 + {1'b0, tick_shift})) - 1'b1;
-  assign tick      = ((prescaler & tick_mask) == tick_mask);
+  assign low_wrap  = &prescale_low;
+  assign high_mask = (HIGH_BITS'(1) << tick_shift) - 1'b1;
+  assign tick      = low_wrap & ((prescale_high & high_mask) == high_mask);
 
   always_ff @(posedge clk) begin
     if (alloc_reset) begin
-      prescaler <= '0;
-      now       <= '0;
+      prescale_low  <= '0;
+      prescale_high <= '0;
+      now           <= '0;
     end else begin
-      prescaler <= prescaler + 1'b1;
+      prescale_low  <= prescale_low + 1'b1;
+      if (low_wrap) begin
+        prescale_high <= prescale_high + 1'b1;
+      end
       if (tick) begin
-        now     <= now + 1'b1;
+        now           <= now + 1'b1;
       end
     end
   end
@@ -390,7 +444,9 @@ module mca_alloc
   // ---------------------------------------------------------------------------
   // Free-tag count
   // ---------------------------------------------------------------------------
+  // The frees are summed one cycle ahead of the count, which only delays them
   logic [FREED_BITS-1:0] freed_sum;
+  logic [FREED_BITS-1:0] freed_sum_q;
 
   always_comb begin
     freed_sum = '0;
@@ -401,9 +457,11 @@ module mca_alloc
 
   always_ff @(posedge clk) begin
     if (alloc_reset) begin
-      free_count <= FREE_BITS'(TOTAL_TAGS);
+      freed_sum_q <= '0;
+      free_count  <= FREE_BITS'(TOTAL_TAGS);
     end else begin
-      free_count <= free_count + FREE_BITS'(freed_sum) - FREE_BITS'(r0_valid);
+      freed_sum_q <= freed_sum;
+      free_count  <= free_count + FREE_BITS'(freed_sum_q) - FREE_BITS'(r0_valid);
     end
   end
 
@@ -413,6 +471,7 @@ module mca_alloc
   always_ff @(posedge clk) begin
     if (!alloc_reset) begin
       assert (!r0_valid || (|eligible)) else $error("alloc: request at R1 without an eligible bank");
+      assert (reserved == reserve) else $error("alloc: reservation copies differ");
       assert (!(r0_valid && r0_command)) else $error("alloc: request and command in one R1 slot");
       assert (!(req_ready && cmd_bubble)) else $error("alloc: request port open in a command slot");
       assert ($onehot0(pick)) else $error("alloc: bank choice not one-hot");
@@ -427,13 +486,17 @@ module mca_alloc
   end
 
   // The look-ahead relies on these bank rules: a free tag counted here is
-  // advertised two cycles later, a bank's allocation room falls only in the
-  // cycle after a reservation, and an advertisement changes within three
-  // cycles of a take.
+  // advertised in the next cycle unless the bank is taking a tag now, a
+  // bank's allocation room falls only in the cycle after a reservation, a
+  // reservation after spare_room leaves allocation room, and an advertisement
+  // changes within three cycles of a take.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank_rules
     assert property (@(posedge clk) disable iff (alloc_reset)
-      ($past(bank_has_free[b], 2) && !$past(take[b], 1)) |-> free_valid[b])
+      (bank_has_free[b] && !take[b]) |=> free_valid[b])
       else $error("alloc: bank %0d does not advertise a free tag", b);
+    assert property (@(posedge clk) disable iff (alloc_reset)
+      (spare_room[b] && reserve[b]) |=> alloc_room[b])
+      else $error("alloc: bank %0d lost allocation room after spare_room", b);
     assert property (@(posedge clk) disable iff (alloc_reset)
       $fell(alloc_room[b]) |-> $past(reserve[b], 1))
       else $error("alloc: bank %0d lost allocation room without a reservation", b);

@@ -14,9 +14,12 @@ module mca_bank
   input  bank_ack_t                            bank_ack,
   input  mask_bus_t                            mask_bus,
   input  logic                                 reserve,
+  input  logic [INDEX_BITS-1:0]                reserve_index,
   input  logic                                 take,
   output logic                                 ack_room,
   output logic                                 alloc_room,
+  output logic                                 spare_room,
+  output logic                                 command_room,
 
   // Free tag advertisement
   output logic                                 free_valid,
@@ -24,9 +27,9 @@ module mca_bank
   output logic                                 tag_freed,
 
   // Response heads to the gather
-  output logic      [NUM_RSP_LANES-1:0]        head_valid,
-  output response_t [NUM_RSP_LANES-1:0]        head,
-  input  logic      [NUM_RSP_LANES-1:0]        head_pop,
+  output logic [NUM_RSP_LANES-1:0]             head_valid,
+  output logic [NUM_RSP_LANES-1:0][RSP_BITS-1:0] head,
+  input  logic [NUM_RSP_LANES-1:0]             head_pop,
 
   // Timeout
   input  logic [7:0]                           now,
@@ -87,6 +90,8 @@ module mca_bank
   logic [1:0]                    b0_kind;
   logic [INDEX_BITS-1:0]         b0_index;
   logic                          b0_error;
+  logic [15:0][1:0]              b0_state_row;
+  logic [15:0]                   b0_column;
   logic [1:0]                    b0_state;
   logic                          b0_sel_m;
   logic                          b0_sel_w;
@@ -98,6 +103,7 @@ module mca_bank
   logic [SLICES-1:0]             b0_slice_ram0;
   logic [SLICES-1:0]             b0_slice_ram1;
   logic [SLICES-1:0]             b0_slice_new;
+  logic [SLICES-1:0]             b0_slice_release;
   logic [NUM_DESTS-1:0]          b0_operand;
   context_t                      b0_ctx;
 
@@ -121,6 +127,7 @@ module mca_bank
   // ---------------------------------------------------------------------------
   logic                          reserve_q;
   logic                          reserve_index_q;
+  logic [INDEX_BITS-1:0]         op_index;
   logic                          mask_hit;
   logic                          slot_valid;
   logic [1:0]                    slot_kind;
@@ -142,6 +149,16 @@ module mca_bank
     end
   end
 
+  // The index of a reserved operation is kept here one edge ahead of the
+  // mask bus, so that the state array read and the SRAM addresses start from
+  // a local register. An allocation's index is the tag taken now, a command's
+  // arrives with the reservation.
+  always_ff @(posedge clk) begin
+    if (reserve) begin
+      op_index <= take ? taken_index : reserve_index;
+    end
+  end
+
   // A mask bus operation for this bank always follows its reservation, so the
   // registered reservation selects it and the bank compare stays off the
   // address path. A copy of it drives only the index select, which leads to
@@ -149,7 +166,7 @@ module mca_bank
   assign mask_hit   = reserve_q;
   assign slot_valid = bank_ack.valid | mask_hit;
   assign slot_kind  = mask_hit ? mask_bus.op : KIND_ACK;
-  assign slot_index = (bank_ack.index & {INDEX_BITS{bank_ack.valid}}) | (mask_bus.index & {INDEX_BITS{reserve_index_q}});
+  assign slot_index = (bank_ack.index & {INDEX_BITS{bank_ack.valid}}) | (op_index & {INDEX_BITS{reserve_index_q}});
 
   // The scrubber takes the context port and the state read in idle slots
   assign read_index = slot_valid ? slot_index : scrub_index;
@@ -227,43 +244,54 @@ module mca_bank
   // ---------------------------------------------------------------------------
   // B0 register
   // ---------------------------------------------------------------------------
-  logic b0_clk;
+  logic             b0_clk;
+  logic [15:0][1:0] state_row;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      state_row[i] = tag_state[{read_index[7:4], 4'(i)}];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (bank_reset) begin
-      b0_valid      <= 1'b0;
-      b0_visit      <= 1'b0;
-      b0_kind       <= KIND_ACK;
-      b0_index      <= '0;
-      b0_error      <= 1'b0;
-      b0_state      <= TAG_FREE;
-      b0_sel_m      <= 1'b0;
-      b0_sel_w      <= 1'b0;
-      b0_sel_ram0   <= 1'b0;
-      b0_sel_ram1   <= 1'b0;
-      b0_sel_new    <= 1'b0;
-      b0_slice_m    <= '0;
-      b0_slice_w    <= '0;
-      b0_slice_ram0 <= '0;
-      b0_slice_ram1 <= '0;
-      b0_slice_new  <= '0;
+      b0_valid         <= 1'b0;
+      b0_visit         <= 1'b0;
+      b0_kind          <= KIND_ACK;
+      b0_index         <= '0;
+      b0_error         <= 1'b0;
+      b0_state_row     <= '0;
+      b0_column        <= 16'd1;
+      b0_sel_m         <= 1'b0;
+      b0_sel_w         <= 1'b0;
+      b0_sel_ram0      <= 1'b0;
+      b0_sel_ram1      <= 1'b0;
+      b0_sel_new       <= 1'b0;
+      b0_slice_m       <= '0;
+      b0_slice_w       <= '0;
+      b0_slice_ram0    <= '0;
+      b0_slice_ram1    <= '0;
+      b0_slice_new     <= '0;
+      b0_slice_release <= '0;
     end else begin
-      b0_valid      <= slot_valid;
-      b0_visit      <= ~slot_valid;
-      b0_kind       <= slot_kind;
-      b0_index      <= read_index;
-      b0_error      <= ~mask_hit & (bank_ack.status == CLASS_ERROR);
-      b0_state      <= tag_state[read_index];
-      b0_sel_m      <= slot_take_m;
-      b0_sel_w      <= slot_take_w;
-      b0_sel_ram0   <= slot_take_ram0;
-      b0_sel_ram1   <= slot_take_ram1;
-      b0_sel_new    <= slot_take_new;
-      b0_slice_m    <= {SLICES{slot_take_m}};
-      b0_slice_w    <= {SLICES{slot_take_w}};
-      b0_slice_ram0 <= {SLICES{slot_take_ram0}};
-      b0_slice_ram1 <= {SLICES{slot_take_ram1}};
-      b0_slice_new  <= {SLICES{slot_take_new}};
+      b0_valid         <= slot_valid;
+      b0_visit         <= ~slot_valid;
+      b0_kind          <= slot_kind;
+      b0_index         <= read_index;
+      b0_error         <= ~mask_hit & (bank_ack.status == CLASS_ERROR);
+      b0_state_row     <= state_row;
+      b0_column        <= 16'b1 << read_index[3:0];
+      b0_sel_m         <= slot_take_m;
+      b0_sel_w         <= slot_take_w;
+      b0_sel_ram0      <= slot_take_ram0;
+      b0_sel_ram1      <= slot_take_ram1;
+      b0_sel_new       <= slot_take_new;
+      b0_slice_m       <= {SLICES{slot_take_m}};
+      b0_slice_w       <= {SLICES{slot_take_w}};
+      b0_slice_ram0    <= {SLICES{slot_take_ram0}};
+      b0_slice_ram1    <= {SLICES{slot_take_ram1}};
+      b0_slice_new     <= {SLICES{slot_take_new}};
+      b0_slice_release <= {SLICES{slot_kind == OP_RELEASE}};
     end
   end
 
@@ -276,6 +304,19 @@ module mca_bank
 
   always_ff @(posedge b0_clk) begin
     b0_operand <= slot_operand;
+  end
+
+  // The state array is read as a row of sixteen at B0 and the entry is
+  // picked here by the decoded column. A write at the B0 edge is not in the
+  // row, as it was not in a whole read, and the W bypass supplies it.
+  logic [15:0] row_retired;
+
+  always_comb begin
+    b0_state = '0;
+    for (int i = 0; i < 16; i++) begin
+      b0_state       = b0_state | (b0_state_row[i] & {2{b0_column[i]}});
+      row_retired[i] = (b0_state_row[i] == TAG_RETIRED);
+    end
   end
 
   // Context of an allocation, txn_id of a retire
@@ -350,14 +391,34 @@ module mca_bank
     end
   end
 
-  // A release on a tag that is not RETIRED must leave its mask alone
-  assign release_refused = (b0_kind == OP_RELEASE) & (state_in != TAG_RETIRED);
-  assign clear           = b0_operand & {NUM_DESTS{~release_refused}};
+  // A release on a tag that is not RETIRED must leave its mask alone. The
+  // test reads the row's retired flags directly, because it gates the merge.
+  logic state_retired;
+
+  always_comb begin
+    if (b0_sel_m) begin
+      state_retired = (m_state == TAG_RETIRED);
+    end else if (b0_sel_w) begin
+      state_retired = (w_state == TAG_RETIRED);
+    end else begin
+      state_retired = |(row_retired & b0_column);
+    end
+  end
+
+  assign release_refused = (b0_kind == OP_RELEASE) & ~state_retired;
+  // Each slice of the clear vector has its own copy of the release flag
+  always_comb begin
+    for (int i = 0; i < NUM_DESTS; i++) begin
+      clear[i] = b0_operand[i] & ~(b0_slice_release[i / SLICE_BITS] & ~state_retired);
+    end
+  end
+
   assign merged          = (prior & ~clear) | (b0_operand & slice_new);
 
   assign cleared_set   = ~release_refused
                        & ((b0_sel_m & hit_m) | (b0_sel_w & hit_w) | (b0_sel_ram0 & hit_ram0) | (b0_sel_ram1 & hit_ram1));
-  assign already_clear = |(~prior & clear);
+  // Read only for an ack, whose clear is its operand
+  assign already_clear = |(~prior & b0_operand);
   assign mask_zero     = (b0_sel_m & zero_m)
                        | (b0_sel_w & zero_w)
                        | (b0_sel_ram0 & zero_ram0)
@@ -461,7 +522,7 @@ module mca_bank
       m_index         <= b0_index;
       m_state         <= state_out;
       m_write_row     <= {15'b0, state_write} << b0_index[7:4];
-      m_write_column  <= 16'b1 << b0_index[3:0];
+      m_write_column  <= b0_column;
       m_respond       <= b0_valid & respond;
       m_status        <= status;
       tag_freed       <= b0_valid & freed;
@@ -566,7 +627,9 @@ module mca_bank
   // if ack_room is high now or a mask bus operation if reserve is. The flags
   // below gate the slot after that, and ack_room keeps one entry free for
   // allocations. Acks alone never lower alloc_room, which falls only after a
-  // reservation.
+  // reservation. spare_room leaves room for an allocation after one more
+  // reservation. command_room is seen by the allocator two edges late, so it
+  // keeps room for the two slots that may fill meanwhile.
   logic [3:0] pending;
 
   assign pending = occupied
@@ -577,11 +640,15 @@ module mca_bank
 
   always_ff @(posedge clk) begin
     if (bank_reset) begin
-      ack_room   <= 1'b1;
-      alloc_room <= 1'b1;
+      ack_room     <= 1'b1;
+      alloc_room   <= 1'b1;
+      spare_room   <= 1'b1;
+      command_room <= 1'b1;
     end else begin
-      ack_room   <= (pending <= 4'd6) & ~force_idle;
-      alloc_room <= (pending <= 4'd7);
+      ack_room     <= (pending <= 4'd6) & ~force_idle;
+      alloc_room   <= (pending <= 4'd7);
+      spare_room   <= (pending <= 4'd6);
+      command_room <= (pending <= 4'd5) & ~force_idle;
     end
   end
 
@@ -620,9 +687,11 @@ module mca_bank
       assert (!take || reserve) else $error("bank %0d: take without reservation", BANK_ID);
       assert (pending <= 4'd8) else $error("bank %0d: response room over-committed", BANK_ID);
       assert (!(take && (|m_write_row) && (m_index == taken_index))) else $error("bank %0d: take meets a state write", BANK_ID);
+      assert (b0_column == (16'b1 << b0_index[3:0])) else $error("bank %0d: decoded column differs", BANK_ID);
       assert ($onehot0(m_write_row) && $onehot(m_write_column)) else $error("bank %0d: state write address not one-hot", BANK_ID);
       assert ((b0_slice_m == {SLICES{b0_sel_m}}) && (b0_slice_w == {SLICES{b0_sel_w}}) && (b0_slice_new == {SLICES{b0_sel_new}})
-              && (b0_slice_ram0 == {SLICES{b0_sel_ram0}}) && (b0_slice_ram1 == {SLICES{b0_sel_ram1}}))
+              && (b0_slice_ram0 == {SLICES{b0_sel_ram0}}) && (b0_slice_ram1 == {SLICES{b0_sel_ram1}})
+              && (b0_slice_release == {SLICES{b0_kind == OP_RELEASE}}))
         else $error("bank %0d: merge select copies differ", BANK_ID);
       assert (!b0_valid || $onehot({b0_sel_m, b0_sel_w, b0_sel_ram0, b0_sel_ram1, b0_sel_new}))
         else $error("bank %0d: merge select not one-hot", BANK_ID);

@@ -24,33 +24,41 @@ module mca_bank_free
   // ---------------------------------------------------------------------------
   // Taken index
   // ---------------------------------------------------------------------------
-  // A take names the index advertised in the cycle before it. Until the state
-  // array shows that tag allocated, one edge later, it is masked here. The
-  // index is also kept decoded as a row and a column of sixteen each.
+  // The allocator registers the advertisement before its choice, so a take
+  // names the index advertised two cycles before it. Until the state array
+  // shows that tag allocated, one edge later, it is masked here. The index
+  // is also kept decoded as a row and a column of sixteen each.
+  logic [INDEX_BITS-1:0] advertised;
+  logic [15:0]           advertised_row;
+  logic [15:0]           taken_above;
+
+  assign advertised_row = 16'b1 << advertised[7:4];
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      advertised   <= '0;
       taken_index  <= '0;
       taken_row    <= 16'd1;
       taken_column <= 16'd1;
+      taken_above  <= 16'hfffe;
     end else begin
-      taken_index  <= free_index;
-      taken_row    <= 16'b1 << free_index[7:4];
-      taken_column <= 16'b1 << free_index[3:0];
+      advertised   <= free_index;
+      taken_index  <= advertised;
+      taken_row    <= advertised_row;
+      taken_column <= 16'b1 << advertised[3:0];
+      taken_above  <= above_lowest(advertised_row);
     end
   end
 
   // Every group is encoded as if nothing were taken, and the taken group once
   // more without the taken tag. The take, which comes late from the
-  // allocator, then only chooses between the two results.
+  // allocator, then only chooses between finished results.
   logic [GROUPS-1:0]                 group_live_all;
   logic [GROUPS-1:0][GROUP_BITS-1:0] group_first_all;
   logic [GROUP_SIZE-1:0]             row_tags;
   logic [GROUP_SIZE-1:0]             row_left;
   logic                              row_left_live;
   logic [GROUP_BITS-1:0]             row_left_first;
-  logic [GROUPS-1:0]                 taken_now;
-  logic [GROUPS-1:0]                 group_live;
-  logic [GROUPS-1:0][GROUP_BITS-1:0] group_first;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -69,14 +77,6 @@ module mca_bank_free
   assign row_left       = row_tags & ~taken_column;
   assign row_left_live  = |row_left;
   assign row_left_first = first_set(row_left);
-  assign taken_now      = taken_row & {GROUPS{take}};
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_live[g]  = taken_now[g] ? row_left_live : group_live_all[g];
-      group_first[g] = taken_now[g] ? row_left_first : group_first_all[g];
-    end
-  end
 
   function automatic logic [GROUP_BITS-1:0] first_set(logic [GROUP_SIZE-1:0] tags);
     logic [GROUP_BITS-1:0] first;
@@ -90,67 +90,89 @@ module mca_bank_free
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Stage 1: groups holding a free tag
+  // Stage 1: round robin over groups holding a free tag
   // ---------------------------------------------------------------------------
-  logic [GROUPS-1:0] group_any;
+  // The group for the next cycle is chosen here, from the live group flags
+  // and the round-robin mask as both stand after this cycle's take. Both
+  // outcomes of the take are chosen in full, and the take picks one.
+  logic [GROUPS-1:0] above_last;
+  logic [GROUPS-1:0] pick_kept;
+  logic [GROUPS-1:0] pick_after_take;
+  logic [GROUPS-1:0] pick;
 
-  // Reset value matches an array of free tags, so the advertisement is steady
+  assign pick_kept = round_robin(group_live_all, above_last);
+
+  // After a take the search starts above the taken group, so the taken
+  // group's own remaining tags, known late, matter only when no other group
+  // holds a free tag: they come last in the select.
+  logic [GROUPS-1:0] live_above;
+  logic [GROUPS-1:0] live_below;
+
+  assign live_above = group_live_all & taken_above;
+  assign live_below = group_live_all & ~taken_above & ~taken_row;
+
+  always_comb begin
+    if (|live_above) begin
+      pick_after_take = lowest_one(live_above);
+    end else if (|live_below) begin
+      pick_after_take = lowest_one(live_below);
+    end else begin
+      pick_after_take = taken_row & {GROUPS{row_left_live}};
+    end
+  end
+
+  function automatic logic [GROUPS-1:0] round_robin(logic [GROUPS-1:0] live, logic [GROUPS-1:0] above);
+    logic [GROUPS-1:0] live_high;
+    live_high = live & above;
+    return (|live_high) ? lowest_one(live_high) : lowest_one(live);
+  endfunction
+
+  // Reset values match an array of free tags, so the advertisement is steady
   always_ff @(posedge clk) begin
     if (reset) begin
-      group_any <= '1;
+      pick       <= 16'd1;
+      above_last <= '0;
     end else begin
-      group_any <= group_live;
+      pick       <= take ? pick_after_take : pick_kept;
+      if (take) begin
+        above_last <= taken_above;
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: round robin over groups, then the first free tag of the group
+  // Stage 2: first free tag of the chosen group
   // ---------------------------------------------------------------------------
-  // The group is chosen from stage 1 but its tags are read live, so a take
+  // The group is chosen one cycle ahead but its tags are read live, so a take
   // moves the advertisement at the next edge. A group emptied by that take
-  // shows no free tag for one cycle. The first free tag of every group is
-  // found in parallel with the group choice.
-  logic [GROUPS-1:0]                 above_last;
-  logic [GROUPS-1:0]                 any_high;
-  logic [GROUPS-1:0]                 pick_high;
-  logic [GROUPS-1:0]                 pick_low;
-  logic [GROUPS-1:0]                 pick;
-  logic [GROUP_BITS-1:0]             pick_group;
-  logic [GROUP_BITS-1:0]             first_tag;
-  logic [GROUPS-1:0]                 above_taken;
-
-  assign any_high  = group_any & above_last;
-  assign pick_high = any_high & ~(any_high - 1'b1);
-  assign pick_low  = group_any & ~(group_any - 1'b1);
-  assign pick      = (|any_high) ? pick_high : pick_low;
+  // shows no free tag for one cycle.
+  logic [GROUP_BITS-1:0] pick_group;
+  logic [GROUP_BITS-1:0] first_tag;
+  logic                  pick_live;
+  logic                  pick_taken;
+  logic                  take_hit;
 
   always_comb begin
     pick_group = '0;
     first_tag  = '0;
     for (int g = 0; g < GROUPS; g++) begin
       pick_group = pick_group | (GROUP_BITS'(g) & {GROUP_BITS{pick[g]}});
-      first_tag  = first_tag | (group_first[g] & {GROUP_BITS{pick[g]}});
+      first_tag  = first_tag | (group_first_all[g] & {GROUP_BITS{pick[g]}});
     end
   end
 
-  // Groups after the one of the last take, kept as a mask
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      above_taken[g] = (GROUP_BITS'(g) > taken_index[INDEX_BITS-1 -: GROUP_BITS]);
-    end
-  end
+  // The take changes the result only when the chosen group is the taken one
+  assign pick_live  = |(group_live_all & pick);
+  assign pick_taken = |(taken_row & pick);
+  assign take_hit   = take & pick_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      above_last <= '0;
       free_valid <= 1'b1;
       free_index <= '0;
     end else begin
-      free_valid <= |(group_live & pick);
-      free_index <= {pick_group, first_tag};
-      if (take) begin
-        above_last <= above_taken;
-      end
+      free_valid <= take_hit ? row_left_live : pick_live;
+      free_index <= {pick_group, take_hit ? row_left_first : first_tag};
     end
   end
 
@@ -161,7 +183,8 @@ module mca_bank_free
     if (!reset) begin
       assert ($onehot0(pick)) else $error("free encoder: group pick not one-hot");
       assert (!take || free_tags[taken_index]) else $error("free encoder: take of a tag in use");
-      assert ((taken_row == (16'b1 << taken_index[7:4])) && (taken_column == (16'b1 << taken_index[3:0])))
+      assert ((taken_row == (16'b1 << taken_index[7:4])) && (taken_column == (16'b1 << taken_index[3:0]))
+              && (taken_above == above_lowest(taken_row)))
         else $error("free encoder: decoded taken index differs");
     end
   end

@@ -15,24 +15,20 @@ module mca_bank_rspbuf
   input  logic [1:0]                           push_status,
   input  logic [INDEX_BITS-1:0]                push_index,
 
-  output logic      [NUM_RSP_LANES-1:0]        head_valid,
-  output response_t [NUM_RSP_LANES-1:0]        head,
-  input  logic      [NUM_RSP_LANES-1:0]        head_pop,
+  output logic [NUM_RSP_LANES-1:0]             head_valid,
+  output logic [NUM_RSP_LANES-1:0][RSP_BITS-1:0] head,
+  input  logic [NUM_RSP_LANES-1:0]             head_pop,
 
   output logic [3:0]                           occupied
 );
 
   localparam int ENTRIES = RSP_ENTRIES;
 
-  typedef struct packed {
-    context_t              ctx;
-    logic [1:0]            status;
-    logic [INDEX_BITS-1:0] index;
-  } entry_t;
-
-  logic   [ENTRIES-1:0]                    valid;
-  entry_t [ENTRIES-1:0]                    entry;
-  logic   [NUM_RSP_LANES-1:0][ENTRIES-1:0] head_select;
+  // Entries hold the whole response word, parity included
+  logic [ENTRIES-1:0]                    valid;
+  logic [ENTRIES-1:0][RSP_BITS-1:0]      entry;
+  logic [NUM_RSP_LANES-1:0][ENTRIES-1:0] head_select;
+  logic [NUM_RSP_LANES-1:0][ENTRIES-1:0] head_select_high;
 
   // older[i][k], kept for i < k only: entry i was written before entry k
   logic   [ENTRIES-1:0][ENTRIES-1:0]       older;
@@ -47,14 +43,26 @@ module mca_bank_rspbuf
   // ---------------------------------------------------------------------------
   // Pop and push
   // ---------------------------------------------------------------------------
-  logic [ENTRIES-1:0] popped;
-  logic [ENTRIES-1:0] push_select;
-  logic [1:0]         push_lane;
+  // The gather's pop is registered here before it touches the buffer, so the
+  // entry leaves one edge later than the pop. The head stays put meanwhile,
+  // and the gather skips this bank on that lane for the extra edge.
+  logic [NUM_RSP_LANES-1:0] pop_q;
+  logic [ENTRIES-1:0]       popped;
+  logic [ENTRIES-1:0]       push_select;
+  logic [1:0]               push_lane;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pop_q <= '0;
+    end else begin
+      pop_q <= head_pop;
+    end
+  end
 
   always_comb begin
     popped = '0;
     for (int j = 0; j < NUM_RSP_LANES; j++) begin
-      popped = popped | (head_select[j] & {ENTRIES{head_pop[j]}});
+      popped = popped | (head_select[j] & {ENTRIES{pop_q[j]}});
     end
   end
 
@@ -83,7 +91,7 @@ module mca_bank_rspbuf
   always_comb begin
     for (int j = 0; j < NUM_RSP_LANES; j++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        candidate[j][i] = valid[i] & ~popped[i] & (entry[i].ctx.src_port[PORT_BITS-1 -: 2] == 2'(j));
+        candidate[j][i] = valid[i] & ~popped[i] & (entry[i][RSP_LANE_LSB +: 2] == 2'(j));
       end
       for (int i = 0; i < ENTRIES; i++) begin
         oldest[j][i] = candidate[j][i];
@@ -106,13 +114,15 @@ module mca_bank_rspbuf
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid       <= '0;
-      older       <= '0;
-      head_select <= '0;
-      head_valid  <= '0;
+      valid            <= '0;
+      older            <= '0;
+      head_select      <= '0;
+      head_select_high <= '0;
+      head_valid       <= '0;
     end else begin
-      valid       <= (valid & ~popped) | push_select;
-      head_select <= head_next;
+      valid            <= (valid & ~popped) | push_select;
+      head_select      <= head_next;
+      head_select_high <= head_next;
       for (int j = 0; j < NUM_RSP_LANES; j++) begin
         head_valid[j] <= |head_next[j];
       end
@@ -134,6 +144,15 @@ module mca_bank_rspbuf
   // ---------------------------------------------------------------------------
   // Entry storage
   // ---------------------------------------------------------------------------
+  // Parity is formed once, on the way in
+  response_t           push_fields;
+  logic [RSP_BITS-1:0] push_word;
+
+  assign push_fields.ctx    = push_ctx;
+  assign push_fields.status = push_status;
+  assign push_fields.tag    = {4'(BANK_ID), push_index};
+  assign push_word          = response_word(push_fields);
+
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
     logic entry_clk;
 
@@ -144,12 +163,10 @@ module mca_bank_rspbuf
       .gated_clk (entry_clk)
     );
 
-    entry_t stored;
+    logic [RSP_BITS-1:0] stored;
 
     always_ff @(posedge entry_clk) begin
-      stored.ctx    <= push_ctx;
-      stored.status <= push_status;
-      stored.index  <= push_index;
+      stored <= push_word;
     end
 
     assign entry[i] = stored;
@@ -158,16 +175,18 @@ module mca_bank_rspbuf
   // ---------------------------------------------------------------------------
   // Heads and occupancy
   // ---------------------------------------------------------------------------
+  // The upper half of the word is selected by a copy of the head select, so
+  // neither drives more than about 24 loads ahead of the wire to the gather.
+  localparam int HALF_BITS = RSP_BITS / 2;
+
   always_comb begin
     for (int j = 0; j < NUM_RSP_LANES; j++) begin
-      entry_t selected;
-      selected = '0;
+      head[j] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        selected = selected | (entry[i] & {$bits(entry_t){head_select[j][i]}});
+        head[j][HALF_BITS-1:0]        = head[j][HALF_BITS-1:0] | (entry[i][HALF_BITS-1:0] & {HALF_BITS{head_select[j][i]}});
+        head[j][RSP_BITS-1:HALF_BITS] = head[j][RSP_BITS-1:HALF_BITS]
+                                      | (entry[i][RSP_BITS-1:HALF_BITS] & {HALF_BITS{head_select_high[j][i]}});
       end
-      head[j].ctx    = selected.ctx;
-      head[j].status = selected.status;
-      head[j].tag    = {4'(BANK_ID), selected.index};
     end
   end
 
@@ -185,6 +204,8 @@ module mca_bank_rspbuf
     if (!reset) begin
       assert (!push || !(&valid)) else $error("bank %0d: response buffer overflow", BANK_ID);
       assert ((head_pop & ~head_valid) == '0) else $error("bank %0d: pop of an empty lane head", BANK_ID);
+      assert (head_select_high == head_select) else $error("bank %0d: head select copies differ", BANK_ID);
+      assert ((pop_q & head_pop) == '0) else $error("bank %0d: lane head popped on two edges in a row", BANK_ID);
       for (int j = 0; j < NUM_RSP_LANES; j++) begin
         assert ($onehot0(head_select[j])) else $error("bank %0d: lane %0d head not one-hot", BANK_ID, j);
         assert ((head_select[j] & ~valid) == '0) else $error("bank %0d: lane %0d head on a free entry", BANK_ID, j);

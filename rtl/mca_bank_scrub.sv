@@ -55,15 +55,55 @@ module mca_bank_scrub
   assign force_idle = &starve;
 
   // ---------------------------------------------------------------------------
+  // Visit register
+  // ---------------------------------------------------------------------------
+  // The context SRAM's read data is registered before the age compare, with
+  // the tick count of the visit. Only a tag in use needs its stamp, index and
+  // txn_id kept.
+  logic                  in_use;
+  logic [7:0]            now_q;
+  logic                  visit_q;
+  logic                  in_use_q;
+  logic                  visit_clk;
+  logic [7:0]            stamp_q;
+  logic [INDEX_BITS-1:0] index_q;
+  logic [TXN_BITS-1:0]   txn_q;
+
+  assign in_use = (visit_state == TAG_ALLOC) | (visit_state == TAG_ALLOC_ERR);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      visit_q  <= 1'b0;
+      in_use_q <= 1'b0;
+      now_q    <= '0;
+    end else begin
+      visit_q  <= visit;
+      in_use_q <= visit & in_use;
+      now_q    <= now;
+    end
+  end
+
+  mca_clock_gate u_visit_gate (
+    .clk       (clk),
+    .enable    (visit & in_use),
+    .scan_en   (scan_en),
+    .gated_clk (visit_clk)
+  );
+
+  always_ff @(posedge visit_clk) begin
+    stamp_q <= visit_stamp;
+    index_q <= visit_index;
+    txn_q   <= visit_txn;
+  end
+
+  // ---------------------------------------------------------------------------
   // Expiry test
   // ---------------------------------------------------------------------------
   logic [7:0] age;
-  logic       in_use;
   logic       expired_now;
 
-  assign age         = now - visit_stamp;
-  assign in_use      = (visit_state == TAG_ALLOC) | (visit_state == TAG_ALLOC_ERR);
-  assign expired_now = visit & timeout_enable & in_use & (age > {1'b0, timeout_limit});
+  assign age         = now_q - stamp_q;
+  assign expired_now = in_use_q & timeout_enable & (age > {1'b0, timeout_limit});
 
   // ---------------------------------------------------------------------------
   // Offer
@@ -76,7 +116,7 @@ module mca_bank_scrub
     if (reset) begin
       expired_valid <= 1'b0;
     end else begin
-      if (visit) begin
+      if (visit_q) begin
         expired_valid <= expired_now;
       end else if (expired_taken) begin
         expired_valid <= 1'b0;
@@ -92,8 +132,8 @@ module mca_bank_scrub
   );
 
   always_ff @(posedge offer_clk) begin
-    expired.index  <= visit_index;
-    expired.txn_id <= visit_txn;
+    expired.index  <= index_q;
+    expired.txn_id <= txn_q;
   end
 
 endmodule

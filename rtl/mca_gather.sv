@@ -10,16 +10,21 @@ module mca_gather
   input  logic                                     reset,
   input  logic                                     scan_en,
 
-  input  logic      [NUM_BANKS-1:0][NUM_RSP_LANES-1:0] head_valid,
-  input  response_t [NUM_BANKS-1:0][NUM_RSP_LANES-1:0] head,
-  output logic      [NUM_BANKS-1:0][NUM_RSP_LANES-1:0] head_pop,
+  input  logic [NUM_BANKS-1:0][NUM_RSP_LANES-1:0]               head_valid,
+  input  logic [NUM_BANKS-1:0][NUM_RSP_LANES-1:0][RSP_BITS-1:0] head,
+  output logic [NUM_BANKS-1:0][NUM_RSP_LANES-1:0]               head_pop,
 
-  output logic      [NUM_RSP_LANES-1:0]            rsp_valid,
-  output logic      [NUM_RSP_LANES*RSP_BITS-1:0]   rsp_data,
-  input  logic      [NUM_RSP_LANES-1:0]            rsp_ready
+  output logic [NUM_RSP_LANES-1:0]                              rsp_valid,
+  output logic [NUM_RSP_LANES*RSP_BITS-1:0]                     rsp_data,
+  input  logic [NUM_RSP_LANES-1:0]                              rsp_ready
 );
 
-  localparam int BANK_BITS = $clog2(NUM_BANKS);
+  // The data select is driven by copies of the grant, each for a slice of
+  // the response word, to bound the load of every select bit. The copies
+  // are loaded without the room test, which keeps rsp_ready off them: their
+  // data is used only behind a valid grant.
+  localparam int SELECT_COPIES = 3;
+  localparam int SLICE_BITS    = RSP_BITS / SELECT_COPIES;
 
   for (genvar lane = 0; lane < NUM_RSP_LANES; lane++) begin : gen_lane
 
@@ -29,7 +34,8 @@ module mca_gather
     logic [NUM_BANKS-1:0]   request;
     logic [NUM_BANKS-1:0]   grant;
     logic [NUM_BANKS-1:0]   grant_q;
-    logic [BANK_BITS-1:0]   grant_bank_q;
+    logic [NUM_BANKS-1:0]   grant_qq;
+    logic [SELECT_COPIES-1:0][NUM_BANKS-1:0] select_q;
     logic                   grant_valid_q;
     logic [NUM_BANKS-1:0]   last_grant;
     logic [NUM_BANKS-1:0]   above_last;
@@ -40,18 +46,19 @@ module mca_gather
     logic [1:0]             occupancy;
     logic                   draining;
 
-    // A bank granted at the last edge still shows the entry it pops now
+    // A bank granted at either of the last two edges still shows the entry
+    // it pops, because it registers the pop before acting on it
     for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_request
-      assign request[b] = head_valid[b][lane] & ~grant_q[b];
+      assign request[b] = head_valid[b][lane] & ~grant_q[b] & ~grant_qq[b];
     end
 
     // Banks above the last grant first, then from bank 0. The pointer moves
     // one edge after the grant, which keeps rsp_ready off its path; the
     // bank just granted is masked meanwhile.
-    assign above_last   = ~(last_grant | (last_grant - 1'b1));
+    assign above_last   = NUM_BANKS'(above_lowest(16'(last_grant)));
     assign request_high = request & above_last;
-    assign pick_high    = request_high & ~(request_high - 1'b1);
-    assign pick_any     = request & ~(request - 1'b1);
+    assign pick_high    = NUM_BANKS'(lowest_one(16'(request_high)));
+    assign pick_any     = NUM_BANKS'(lowest_one(16'(request)));
 
     // The output queue has two places, and the grant lands one edge later.
     // rsp_ready arrives late in the cycle, so both room cases are formed
@@ -70,22 +77,17 @@ module mca_gather
     always_ff @(posedge clk) begin
       if (reset) begin
         grant_q       <= '0;
+        grant_qq      <= '0;
+        select_q      <= '0;
         grant_valid_q <= 1'b0;
         last_grant    <= '0;
       end else begin
         grant_q       <= has_room ? grant : '0;
+        grant_qq      <= grant_q;
+        select_q      <= {SELECT_COPIES{grant}};
         grant_valid_q <= has_room & pick_valid;
         if (grant_valid_q) begin
           last_grant  <= grant_q;
-        end
-      end
-    end
-
-    always_comb begin
-      grant_bank_q = '0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (grant_q[b]) begin
-          grant_bank_q = BANK_BITS'(b);
         end
       end
     end
@@ -108,7 +110,15 @@ module mca_gather
     logic                out_clk;
     logic                skid_clk;
 
-    assign incoming = response_word(head[grant_bank_q][lane]);
+    // One-hot AND-OR select of the granted head
+    always_comb begin
+      incoming = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i < RSP_BITS; i++) begin
+          incoming[i] = incoming[i] | (head[b][lane][i] & select_q[i / SLICE_BITS][b]);
+        end
+      end
+    end
 
     assign out_from_skid = skid_valid;
     assign out_load      = grant_valid_q ? (~out_valid | draining | skid_valid) : (draining & skid_valid);
@@ -168,6 +178,8 @@ module mca_gather
       if (!reset) begin
         assert (!(skid_valid && !out_valid)) else $error("gather lane %0d: skid entry without output", lane);
         assert (!(grant_valid_q && skid_valid && !draining)) else $error("gather lane %0d: output queue overflow", lane);
+        assert ($onehot0(grant_q) && (!grant_valid_q || (select_q == {SELECT_COPIES{grant_q}})))
+          else $error("gather lane %0d: grant copies differ", lane);
       end
     end
 

@@ -85,17 +85,17 @@ package mca_pkg;
     logic [1:0]            status;
   } bank_ack_t;
 
-  // Allocator to banks, shared by all banks
+  // Allocator to banks, shared by all banks. The index travels one edge
+  // ahead on its own bus, reserve_index.
   typedef struct packed {
     logic                  valid;
     logic [3:0]            bank;
     logic [1:0]            op;
-    logic [INDEX_BITS-1:0] index;
     logic [NUM_DESTS-1:0]  mask;
     context_t              ctx;
   } mask_bus_t;
 
-  // Response buffer entry, without parity
+  // Response fields, before parity
   typedef struct packed {
     context_t              ctx;
     logic [1:0]            status;
@@ -116,7 +116,26 @@ package mca_pkg;
     logic [TXN_BITS-1:0]   txn_id;
   } expired_t;
 
-  // Response word on a lane, parity added
+  // Bits above the lowest set bit of up to 16 requests. The prefix OR is
+  // formed in four levels instead of the ripple that a subtraction maps to.
+  function automatic logic [15:0] above_lowest(logic [15:0] requests);
+    logic [15:0] above;
+    above = requests << 1;
+    for (int step = 1; step < 16; step = step * 2) begin
+      above = above | (above << step);
+    end
+    return above;
+  endfunction
+
+  // Lowest set bit of up to 16 requests, one-hot
+  function automatic logic [15:0] lowest_one(logic [15:0] requests);
+    return requests & ~above_lowest(requests);
+  endfunction
+
+  // Response word on a lane, parity added. Its src_port[4:3], bits 4:3,
+  // name the response lane.
+  localparam int RSP_LANE_LSB = 3;
+
   function automatic logic [RSP_BITS-1:0] response_word(response_t entry);
     logic [45:0] body;
     body = {entry.ctx.stamp, entry.ctx.flush_ordered, entry.status, entry.tag,

@@ -220,8 +220,10 @@ module mca_regs_apb
         read_value = {19'd0, free_count_copy};
       end
       default: begin
-        if ((word >= WORD_COUNTER) && (word <= WORD_LAST)) begin
-          read_value = {16'd0, counters_copy[word[2:0]]};
+        for (int counter = 0; counter < 6; counter++) begin
+          if (word == WORD_COUNTER + 10'(counter)) begin
+            read_value = {16'd0, counters_copy[counter]};
+          end
         end
       end
     endcase
@@ -321,11 +323,14 @@ module mca_regs_apb
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  always_ff @(posedge pclk) begin
-    if (!apb_reset) begin
-      assert (!(command_accept && command_busy)) else $error("regs: command accepted while busy");
-      assert (!(command_request && !command_busy)) else $error("regs: command request without a command");
-    end
-  end
+  // Disabled until the reset is known low, so that a four-state start with an
+  // unknown reset does not fire them.
+  accept_when_idle : assert property (@(posedge pclk) disable iff (apb_reset !== 1'b0)
+    !(command_accept && command_busy))
+    else $error("regs: command accepted while busy");
+
+  request_with_command : assert property (@(posedge pclk) disable iff (apb_reset !== 1'b0)
+    !(command_request && !command_busy))
+    else $error("regs: command request without a command");
 
 endmodule

@@ -53,6 +53,7 @@ module mca_regs_core
 );
 
   localparam int INCREMENT_BITS = 5;
+  localparam int LOW_BITS       = 5;
   localparam int DONE_DELAY     = 8;
 
   // ---------------------------------------------------------------------------
@@ -220,15 +221,22 @@ module mca_regs_core
     end
   end
 
+  // Each counter is split after its low five bits. The low part adds the
+  // registered increment and hands its carry to the high part one edge later,
+  // and the value shown pairs the high part with the low part of the edge
+  // before, so it is the exact count one cycle late.
   for (genvar i = 0; i < 6; i++) begin : gen_counter
-    logic                  counter_load;
-    logic                  counter_clk;
-    logic [COUNT_BITS:0]   sum;
-    logic [COUNT_BITS-1:0] count;
+    logic                               counter_load;
+    logic                               counter_clk;
+    logic [LOW_BITS:0]                  low_sum;
+    logic [LOW_BITS-1:0]                low;
+    logic [LOW_BITS-1:0]                low_shown;
+    logic                               carry;
+    logic [COUNT_BITS-LOW_BITS-1:0]     high;
+    logic                               saturated;
 
-    assign counter_load = core_reset | (increment[i] != '0);
-    assign sum          = {1'b0, count} + (COUNT_BITS + 1)'(increment[i]);
-    assign counters[i]  = count;
+    assign low_sum      = {1'b0, low} + (LOW_BITS + 1)'(increment[i]);
+    assign counter_load = core_reset | (increment[i] != '0) | carry;
 
     mca_clock_gate u_counter_gate (
       .clk       (clk),
@@ -239,11 +247,27 @@ module mca_regs_core
 
     always_ff @(posedge counter_clk) begin
       if (core_reset) begin
-        count <= '0;
+        low  <= '0;
+        high <= '0;
       end else begin
-        count <= sum[COUNT_BITS] ? '1 : sum[COUNT_BITS-1:0];
+        low  <= low_sum[LOW_BITS-1:0];
+        high <= high + (COUNT_BITS - LOW_BITS)'(carry);
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        carry     <= 1'b0;
+        low_shown <= '0;
+        saturated <= 1'b0;
+      end else begin
+        carry     <= low_sum[LOW_BITS];
+        low_shown <= low;
+        saturated <= saturated | ((&high) & carry);
+      end
+    end
+
+    assign counters[i] = saturated ? '1 : {high, low_shown};
   end
 
   function automatic logic [INCREMENT_BITS-1:0] count_ones(logic [NUM_LANES-1:0] bits);
@@ -363,12 +387,18 @@ module mca_regs_core
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      assert (!(command_taken && !command_valid)) else $error("regs: command taken while none is offered");
-      assert (!(issue && command_valid)) else $error("regs: second command while one is offered");
-      assert ($onehot0(first)) else $error("regs: log choice not one-hot");
-    end
-  end
+  // Disabled until the reset is known low, so that a four-state start with an
+  // unknown reset does not fire them.
+  taken_only_when_offered : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    !(command_taken && !command_valid))
+    else $error("regs: command taken while none is offered");
+
+  one_command_offered : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    !(issue && command_valid))
+    else $error("regs: second command while one is offered");
+
+  one_log_choice : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    $onehot0(first))
+    else $error("regs: log choice not one-hot");
 
 endmodule
