@@ -25,3 +25,8 @@ source $constraints_dir/mca_crossings.sdc
 # period. The sign-off's shift mode still times the shift paths at 10 ns.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold  9  -from [get_ports scan_en]
+
+# scan_en is an input on clk, so the clk-to-pclk crossing bound of 800 ps
+# would hold it to the pclk registers as well, after a tree of about 300 ps.
+# It only changes in shift mode, where pclk also runs at 10 ns.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
