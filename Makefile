@@ -92,6 +92,21 @@ signoff: $(SYNTH_NETLIST) final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
 
 # ============================================================================
+# Routed layout
+# ============================================================================
+# CI's bars on the routed layout: no router violation, no unrouted net, and
+# no negative slack that signoff/pending does not list.
+.PHONY: route-check route-check-bad
+
+route-check: final
+	python3 checks/route_check.py $(BUILD)/route/summary.rpt $(BUILD)/final/mca.def signoff/pending
+
+route-check-bad: final
+	@if python3 checks/route_check.py tests/cases/route_summary_bad.rpt $(BUILD)/final/mca.def signoff/pending; then \
+	  echo "route check passed a spoiled summary"; exit 1; fi
+	@echo "route-check-bad: the spoiled summary was refused"
+
+# ============================================================================
 # Groups
 # ============================================================================
 .PHONY: all ci
@@ -101,7 +116,7 @@ all: synth bench final
 # What .ci/run calls on every landing. Each step runs even when an earlier
 # one failed, and the last line counts them. The layout goes as far as the
 # flow reaches.
-CI_STEPS ?= test synth place layout-check layout-check-bad scan-sim scan-sim-fault early equiv equiv-fault xcheck xcheck-fault
+CI_STEPS ?= test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv equiv-fault xcheck xcheck-fault
 
 ci:
 	@passed=0; failed=0; failures=""; \
