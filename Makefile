@@ -80,7 +80,7 @@ EARLY_STAGE := $(if $(PLACED_DEF),place,$(SYNTH_NETLIST))
 .PHONY: test size early signoff
 
 test:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/test
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/test
 
 size: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only size -j $(THREADS) --out $(BUILD)/signoff/size
@@ -88,15 +88,24 @@ size: $(SYNTH_NETLIST)
 early: $(EARLY_STAGE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(THREADS) --out $(BUILD)/signoff/early
 
+# The whole sign-off run, then the project's own checks of what the
+# command does not measure.
+OWN_CHECKS := layout-check scan-sim clock-check route-check xcheck equiv-final
+
 signoff: $(SYNTH_NETLIST) final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
 # ============================================================================
 # Routed layout
 # ============================================================================
 # CI's bars on the routed layout: no router violation, no unrouted net, and
 # no negative slack that signoff/pending does not list.
-.PHONY: route-check route-check-bad
+.PHONY: route-check route-check-bad equiv-final
+
+# The last netlist of the flow, proven equal to the RTL.
+equiv-final: final
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final/mca.v
 
 route-check: final
 	python3 checks/route_check.py $(BUILD)/route/summary.rpt $(BUILD)/final/mca.def signoff/pending
@@ -116,7 +125,7 @@ all: synth bench final
 # What .ci/run calls on every landing. Each step runs even when an earlier
 # one failed, and the last line counts them. The layout goes as far as the
 # flow reaches.
-CI_STEPS ?= test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv equiv-fault xcheck xcheck-fault
+CI_STEPS ?= test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv-final equiv-fault xcheck xcheck-fault
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -67,13 +67,13 @@ reason = "each reset input is asserted asynchronously and released through its o
 scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
-reason = "in shift mode the reset synchronizers are scan flops whose data comes from the chain, and the resets are held inactive by the tester"
+reason = "in shift mode the resets are held inactive, and the reset synchronizers and local reset copies stay off the scan chains"
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset_sync.stage*"]
+from   = ["u_regs.regs_core_reset"]
 to     = ["u_regs.u_apb.u_core_reset_sync.*"]
-reason = "the register file sees a core reset through its own reset synchronizer, so that a reset shorter than a pclk period still clears its copies"
+reason = "the register file sees the core reset, from its local copy, through its own reset synchronizer, so that a reset shorter than a pclk period still clears its copies"
 
 [[crossing]]
 scheme = "synchroniser"

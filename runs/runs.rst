@@ -1,0 +1,38 @@
+=====================
+Korhogo-MCA run table
+=====================
+
+1 Runs
+======
+
+Each row below is one run of the flow that decided something, and n/a marks a figure that the run did not reach. Slack is
+setup WNS and TNS at the slow corner (SS, 5% OCV, 25 ps uncertainty) and
+hold WNS at the fast corner, in ps, as the flow's own report gives it at the
+last stage reached. Overflow counts global-route edges over capacity.
+Area is the standard-cell area that the flow reports, with the utilization
+of the core beside it.
+
+===  =======================  =========  =====  ======  =====  ========  ===  ============
+Run  Netlist                  Stage      WNS    TNS     Hold   Overflow  DRC  Area (um2)
+===  =======================  =========  =====  ======  =====  ========  ===  ============
+r01  16 banks, 133,680 cells  synthesis  n/a    n/a     n/a    n/a       n/a  n/a
+r02  10 banks, 88,781 cells   placement  -78.3  -7,614  -10.1  0 (est.)  n/a  25,262 (60%)
+r03  10 banks, 98,495 cells   route      -39.8  -7,707  +6.5   1         0    26,541 (60%)
+r04  10 banks, 104,656 cells  route      +17.6  0       +0.2   1         0    27,872 (59%)
+===  =======================  =========  =====  ======  =====  ========  ===  ============
+
+The hold figure of r02 is at the slow corner with ideal clocks, before any
+hold repair. The negative setup of r03 lies entirely on scan_en into the
+pclk registers in the flow's own constraints (run r03). Run r05 is the
+first whole sign-off run, on the database of r04.
+
+2 Records
+=========
+
+* r01_trial_synthesis.rst: the cell count at 16 banks and the choice of
+  ``NUM_BANKS``.
+* r02_first_placement.rst: the first placement and the paths that the RTL
+  then retimed.
+* r03_first_route.rst: the first clock tree and route.
+* r04_retimed_route.rst: the retimed RTL through the GDS.
+* r05_signoff.rst: the first whole sign-off run.
