@@ -37,7 +37,8 @@ specification or the reason for none, and the test or run that covers it.
      - high
      - An operation completes only when it clears a set bit and leaves the
        mask zero, or is an empty-mask allocation or an accepted retire.
-     - ``make model`` (pipeline model), ``+test=errors``
+     - ``make model`` (pipeline model), ``+test=errors``,
+       ``+test=models``
    * - 3
      - A retire that races a completion frees a reused tag and answers with
        another request's context. Logs survive a core reset and name reused
@@ -48,7 +49,7 @@ specification or the reason for none, and the test or run that covers it.
        acks clear it or software releases it. A core reset clears the
        register file's copies of core state.
      - ``make model`` (message model), ``+test=timeout``,
-       ``+test=core_reset``
+       ``+test=core_reset``, ``+test=models``
    * - 4
      - With a response lane held not-ready a bank's response buffer fills,
        and an empty-mask allocation or a retire reserved for that bank loses
@@ -67,8 +68,8 @@ specification or the reason for none, and the test or run that covers it.
      - From the first revision on, the replicator may replace a waiting
        request whose flush_ordered bit is 0. The second revision forms
        req_ready from a registered copy of that bit.
-     - ``+test=random`` (replacement), ``+test=one_bank`` of the
-       second revision's testbench
+     - ``+test=random`` (replacement). The reserve itself is built and
+       tested with the second revision.
    * - 6
      - With one response FIFO per bank, a head entry for a not-ready lane
        blocks the ready lanes, then the bank, then the lanes that feed it,
@@ -95,34 +96,43 @@ specification or the reason for none, and the test or run that covers it.
      - The ack senders, the response receivers and the path from the
        replicator share rst_n, a core reset discards every outstanding
        completion, and the integration notes state the rule.
-     - ``+test=core_reset``
+     - ``+test=core_reset``, ``+test=reset_first_cycle``
    * - 9
      - From the southwest corner to the northeast tile, a trunk, an H-tree,
        the buffers below the tap and an ICGx1 come to 495 to 537 ps in RVT
        and 394 to 429 ps in LVT, against 380 ps.
      - high
-     - The trunk, the H-tree, the buffers below the taps and the clock
-       gates are SLVT, and a clock gate drives at most 16 flip-flops or
-       uses ICGx2.
-     - the project's clock tree script, on every layout with a clock tree
+     - The clock tree and the clock gates are SLVT. As built, the tree
+       builder makes the whole tree from the southwest clock pin with SLVT
+       buffers, every clock gate is an SLVT ICGx3, and the SRAM clock pins
+       hang on the register tree through buffers of their own. No trunk
+       and no H-tree are built yet. The routed tree measures 299.8 ps of
+       insertion and 35.1 ps of skew at the slow corner.
+     - ``make clock-check`` on the routed layout
    * - 10
      - A response written at edge 7 in the northeast bank must reach the
        south gather, win a 16-input arbiter and pass a 16:1 mux by edge 8,
        about 980 ps at RVT with uncertainty and OCV.
      - high
-     - Every ack and retire reads the context SRAM at B1, the response
-       enters the bank buffer at edge 6, the gather registers its grant at
-       edge 7 and moves the data at edge 8, so the latency stays 8 cycles.
-     - placed timing at the slow corner, ``+test=latency`` and its
-       ``last_ack_latency_cycles`` figure
+     - Every ack and retire reads the context SRAM at edge 4, the
+       response word enters the bank buffer with its parity at edge 6, the
+       gather registers one-hot grants at edge 7 and moves the data at
+       edge 8, so the latency stays 8 cycles. The gather passes over a
+       bank for two edges after each grant on a lane.
+     - placed and routed timing at the slow corner, in the run records,
+       ``+test=latency`` and its ``last_ack_latency_cycles`` figure
    * - 11
      - Lane 0 writing bank 7's slot 250 um away through a five-level
        parity tree, the checks and the window select comes to about 814 ps
        with uncertainty and OCV.
      - medium
-     - The slot is written with drop flags for parity, destination and
-       bank, and the pick at A2 drops flagged entries.
-     - placed timing at the slow corner, ``+test=errors``
+     - The destination and bank checks and three partial parity sums are
+       made in the lane input register at A0. A flagged ack never enters a
+       slot and never merges. It is dropped in its lane at A1, where its
+       drop is counted and its credit returns. The slot write waits only
+       on a three-input XOR of the partial sums, not on the parity tree.
+     - placed and routed timing at the slow corner, in the run records,
+       ``+test=errors``
 
 2 Second review
 ===============
@@ -146,8 +156,10 @@ and its five cases are listed below.
        from before the free.
      - high
      - The tag state is bypassed through M and W with the mask, and the
-       state is resolved at B2 from the operation one ahead.
-     - ``make model`` (pipeline model), ``+test=errors``
+       next state is decided in B1 from the state that the operations
+       ahead have left.
+     - ``make model`` (pipeline model), ``+test=errors``,
+       ``+test=models``
    * - 2
      - A release frees a retired tag and its whole mask while a late ack
        from a live port is still in flight, which then clears a bit of the
@@ -167,7 +179,8 @@ and its five cases are listed below.
        within the reserve, req_ready is held low after each handshake until
        the newly presented request's flush_ordered bit has been registered,
        and the copy clears while req_valid is low.
-     - ``+test=one_bank`` of the second revision's testbench
+     - none in this revision. The second revision adds the case to its
+       ``+test=one_bank`` run.
    * - 4
      - The crossbar and the allocator test the same room count in the same
        cycle, so an ack and an empty-mask allocation both take the last
@@ -176,7 +189,7 @@ and its five cases are listed below.
      - One response entry per bank is kept for allocations. Acks, retires
        and releases need two free entries beyond those in flight, and
        allocations need one.
-     - ``make model`` (pipeline model), ``+test=rsp_stall``
+     - ``make model`` (message model), ``+test=rsp_stall``
    * - 5
      - A retire tests the tag's age, which wraps modulo 256, so a retire
        issued late finds the age below the limit and is dropped, and a bank

@@ -36,10 +36,11 @@ high in shift mode.
 
 An ack sender holds zero credits after reset. It may send its first ack
 only after the block's first credit pulse. Each lane gets eight pulses in
-the eight cycles from cycle r+3, where r is the first cycle with ``rst_n``
-high (Korhogo-MCA interface, section 10.3), and then one pulse for each
-ack taken out of the lane buffer or merged. A sender that keeps credits
-across a reset, or starts with eight, overruns the lane buffer.
+cycles r+4 to r+11, where r is the first cycle with ``rst_n`` high
+(Korhogo-MCA interface, section 10.3), and then one pulse for each ack
+taken out of the lane buffer, merged or dropped. ``req_ready`` is first
+high in cycle r+4. A sender that keeps credits across a reset, or starts
+with eight, overruns the lane buffer.
 
 4 Clocks
 ========
@@ -52,6 +53,7 @@ Clock      Func period  Source                           Entry and tree
 =========  ===========  ===============================  ==========================================
 ``clk``    800 ps       chip clock spine, the switch     west edge at the southwest corner on M6,
                         clock of the 320-bit flit bus    insertion within 380 ps, skew within 60 ps
+                                                         (299.8 ps and 35.1 ps measured)
 ``pclk``   5 ns         chip APB clock, asynchronous     west edge on M4, own small tree
                         to ``clk``
 =========  ===========  ===============================  ==========================================
@@ -69,32 +71,40 @@ The block has full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. Chains 0 to 14 are in the ``clk`` domain and chain 15 in
 the ``pclk`` domain. ``scan_en`` is 1 in shift mode and 0 in func mode,
 where it also keeps the clock gates' test enables low. The chain lengths
-come from the stitched netlist of each revision. The SRAM macros and the
-four reset synchronizer flip-flops are not on the chains. In func mode the
-scan outputs carry no function.
+come from the stitched netlist of each revision. At 10 banks chains 0 to
+14 hold 1,634 or 1,635 flip-flops each and chain 15 holds 244. The SRAM
+macros and the 45 flip-flops with an asynchronous reset (the reset
+synchronizers and the local copies of the core reset) are not on the
+chains. In func mode the scan outputs carry no function.
 
 6 Hand-off views
 ================
 
-Each revision is handed off with the views below, built by the project's
-Makefile from its own checkout.
+Each revision is to be handed off with the views below, built by the
+project's Makefile from its own checkout. The views that exist are
+produced from the final layout stage (``make final``, in
+``build/final``). The LEF, the Liberty models and the SPEF have no make
+target yet, so they are not delivered.
 
-==================  =================================================================
-View                Content
-==================  =================================================================
-GDS                 full layout with the standard cells and macros merged
-LEF                 abstract with pins, M1 to M9 obstructions, supply pins on M9
-Liberty             timing model for each corner: slow (SS, 0.63 V, 100 C), fast
+==================  ===============================================================  =============
+View                Content                                                          Status
+==================  ===============================================================  =============
+GDS                 full layout with the kit's standard cells merged, and the SRAM   built
+                    macros as black boxes, because the kit has no layout for them
+netlist             Verilog after routing, scan stitched, without taps and fillers   built
+DEF                 the routed layout                                                built
+SDC                 one for each mode, func and shift                                committed
+LEF                 abstract with pins, M1 to M9 obstructions, supply pins on M9     not built
+Liberty             timing model for each corner: slow (SS, 0.63 V, 100 C), fast     not built
                     (FF, 0.77 V, 25 C) and typical (TT, 0.70 V)
-netlist             Verilog after routing, scan stitched
-SPEF                extracted parasitics of the routed block
-SDC                 one for each mode, func and shift
-==================  =================================================================
+SPEF                extracted parasitics of the routed block                         not built
+==================  ===============================================================  =============
 
-The Liberty models are written from an SDC without driving cells on the
-inputs, so the chip's own drivers time the ports. The SRAM macros have
-typical timing views only, so every figure that rests on them is an
-estimate.
+The Liberty models are to be written from an SDC without driving cells on
+the inputs, so that the chip's own drivers time the ports. The SRAM macros
+have typical timing views only, so every figure that rests on them is an
+estimate. The chip's GDS must merge in the SRAM layouts in place of the
+black boxes.
 
 7 Abstract pins
 ===============
@@ -107,8 +117,9 @@ Edge   Layer  Interfaces
 =====  =====  ===========================================================
 north  M5     ack lanes and credits, facing the egress side
 south  M5     request, tag grant and response lanes
-west   M4     APB, scan, ``rst_n``, ``pclk``, ``presetn``
+west   M4     APB, ``rst_n``, ``pclk``, ``presetn``
 west   M6     ``clk``, at the southwest corner, facing the chip spine
+west   M6     ``scan_en``, ``scan_in``, ``scan_out``
 =====  =====  ===========================================================
 
 Signals use M1 to M7 only. M8 and M9 over the block carry its power mesh,
@@ -122,16 +133,33 @@ is fed at 12 points per net, the crossings of a 6 by 4 grid over the core
 with VDD and VSS alternating (Korhogo-MCA specification, section 7), and
 the chip's bumps or upper grid connect at those points.
 
-The block is signed off for a static IR drop of 3% on each rail from those
-points inward, with 2 mW drawn by each of its 48 SRAM macros. The drops of
-the levels add, so the chip's share from its bumps to the feed points comes
-on top of the block's 3%. The chip's IR budget must be shared out between
+The block is to be signed off for a static IR drop of 3% on each rail from
+those points inward, with 2 mW drawn by each of its 30 SRAM macros. The
+sign-off analysis does not use these points yet and feeds each net along
+its M9 pins (Korhogo-MCA specification, section 7). The drops of the
+levels add, so the chip's share from its bumps to the feed points comes on
+top of the block's 3%. The chip's IR budget must be shared out between
 the levels with the block's 3% as one part.
 
 9 Neighbors
 ===========
 
-The neighbors must keep these rules of Korhogo-MCA interface:
+An ack carries no generation, so the block cannot tell an ack of a tag's
+earlier use from one of its current use. The protocol model assumes the
+rules below, and each has a counterexample when it is broken (Korhogo-MCA
+protocol models, sections 5 and 6). The chip must keep them:
+
+* the egress side sends exactly one ack for each copy, because a repeated
+  ack that arrives after the tag has been granted again clears a bit of
+  the new use and can complete it early,
+* software releases a destination only when its port is dead and the ack
+  of that copy will never come, because a release can return the tag to
+  the pool while a live ack is still on its way,
+* the ack senders, the response receivers and the replicator share
+  ``rst_n`` with the block (section 2), because an egress port that keeps
+  a copy over a core reset acks it after the tag has been reused.
+
+The neighbors must also keep these rules of Korhogo-MCA interface:
 
 * an ack sender sends only while holding a credit (section 4.3),
 * no ack names a tag that the block has freed and granted again

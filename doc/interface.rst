@@ -15,7 +15,7 @@ the block sends one response on one of four response lanes and frees the
 tag. An APB register file holds the timeout configuration, the counters,
 a timeout log and two commands for software.
 
-The parameter ``NUM_BANKS`` (10 to 16, default 16) sets the number of tag
+The parameter ``NUM_BANKS`` (10 to 16, default 10) sets the number of tag
 banks. Each bank holds 256 tags, so ``NUM_BANKS`` x 256 tags are in use at
 most. A tag is 12 bits wide, {bank[3:0], index[7:0]}.
 
@@ -222,13 +222,22 @@ cycles and every ``rsp_ready`` bit has been high throughout, every lane
 has returned all its credits, so the sender holds eight again.
 
 Each lane buffer holds eight entries. An entry holds a tag, a status class
-(OK, RETRY or ERROR, with status 3 to 7 in the ERROR class) and a 4-bit
-group of destinations. An arriving ack merges into the newest entry still
-waiting in its lane buffer when the tag and the status class are equal and
-its destination is not yet in the entry's group. An ack flagged for a drop
-(section 5.2) never merges, and an entry already moved to its crossbar slot
-takes no more acks. Merging changes only the credit timing and the counting
-of section 7.
+and a 4-bit group of destinations. There are three classes: OK, RETRY and
+ERROR, with status 3 to 7 in the ERROR class. RETRY is a class of its own,
+so a RETRY ack never merges with an OK ack, although both clear the bit in
+this revision. An arriving ack merges into the newest entry still waiting
+in its lane buffer only when all of these hold:
+
+* the tag and the status class are equal,
+* its destination is not already in the entry's group,
+* the ack is not flagged for a drop (section 5.2).
+
+A flagged ack never enters a crossbar slot and never merges. It is dropped
+in its lane and its credit returns. An ack that goes straight into the
+crossbar slot of an empty lane buffer is not a waiting entry, and an entry
+already moved to its slot takes no more acks. A repeated ack of one
+destination is therefore always an operation of its own. Merging changes
+only the credit timing and the counting of section 7.
 
 4.4 Responses
 -------------
@@ -240,6 +249,12 @@ which ``rsp_valid[j]`` and ``rsp_ready[j]`` are both high. Once
 handshake, except that a core reset drops them (section 10.1). The order of
 responses, within a lane and across lanes, is free. Responses are matched
 to requests by txn_id, and every txn_id in flight must be unique.
+
+A bank sends at most one response on each response lane in every three
+cycles. After the gather takes a bank's response for lane j, it passes over
+that bank on lane j for the next two cycles, while the other banks may use
+the lane. Responses of one bank for one lane that complete in consecutive
+cycles therefore reach the lane at least three cycles apart.
 
 ``rsp_ready`` may be held low for any time, and it must never depend on
 ``req_ready`` or ``grant_valid``. A lane held not-ready blocks the other
@@ -399,7 +414,8 @@ The revision field is 0x01 in this revision.
 The counters, the log, ``STATUS.log_valid`` and ``FREE_TAGS`` live in the
 core and are read through a snapshot that is refreshed continuously. A read
 returns core state that is at most 16 ``pclk`` cycles older than its setup
-cycle. ``FREE_TAGS`` is exact once the block is idle, where it equals
+cycle. A counter shows an event up to three ``clk`` cycles after the event,
+which lies well inside that bound. ``FREE_TAGS`` is exact once the block is idle, where it equals
 ``NUM_BANKS`` x 256 minus the tags in use. While traffic runs it may lag by
 the tags of a few cycles.
 
@@ -436,12 +452,13 @@ count rises by exactly one.
 =======================
 
 The core keeps an 8-bit tick count ``now`` and a prescaler that counts
-``clk`` cycles. Both are cleared only by a core reset, and both are 0 in
-cycle r+2 of section 10.3. The prescaler then counts up by one in every
-cycle. ``now`` increases by one, modulo 256, at the end of every cycle in
-which the low 8 + ``tick_shift`` bits of the prescaler are all ones. A tick
-therefore lasts 2^(8 + tick_shift) cycles, and ``now`` is 1 from cycle
-r+2+2^(8 + tick_shift). A change of ``tick_shift`` does not restart the
+``clk`` cycles. Both are cleared only by a core reset, and both are 0 up to
+and including cycle r+3 of section 10.3. The prescaler counts up by one at
+every edge from edge r+4, so it holds k in cycle r+3+k. ``now`` increases
+by one, modulo 256, at the end of every cycle in which the low
+8 + ``tick_shift`` bits of the prescaler are all ones. A tick therefore
+lasts 2^(8 + tick_shift) cycles, and ``now`` is 1 from cycle
+r+3+2^(8 + tick_shift). A change of ``tick_shift`` does not restart the
 prescaler.
 
 The age of a tag is (``now`` minus its stamp) modulo 256. A tag in
@@ -568,7 +585,9 @@ than 32 ``pclk`` cycles after ``presetn`` rises.
 Let cycle r be the first ``clk`` cycle in which ``rst_n`` is high at the
 pin. The synchronized core reset is released at edge r+2 and the copy of
 it in every unit at edge r+3, so the core's flip-flops first leave their
-reset values at edge r+4. The ports then behave exactly as follows.
+reset values at edge r+4. The local copies make the ports leave reset one
+cycle later than the synchronizer alone would. The ports then behave
+exactly as follows.
 
 * ``req_ready`` is high for the first time in cycle r+4. A request held
   valid through the reset has its handshake in cycle r+4 and its grant in
@@ -580,8 +599,8 @@ reset values at edge r+4. The ports then behave exactly as follows.
 
 Let cycle p be the first ``pclk`` cycle in which ``presetn`` is high at the
 pin. The synchronized APB reset is released at edge p+2, and an access
-whose setup cycle is s completes in cycle max(s+2, p+3). An access set up in cycle p therefore
-completes in cycle p+3 and sees the reset values.
+whose setup cycle is s completes in cycle max(s+2, p+3). An access set up
+in cycle p therefore completes in cycle p+3 and sees the reset values.
 
 11 Ordering and races
 =====================

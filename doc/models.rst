@@ -10,7 +10,7 @@ written. ``model/mca_messages.m`` holds the messages between the allocator,
 the egress ports, the ack lanes, the bank, the response receiver and software,
 with each bank operation taken as one atomic step. ``model/mca_bank_pipe.m``
 holds one bank cycle by cycle, with stages B0, B1 and B2 behind the crossbar
-output register (A2), as the Korhogo-MCA specification, section "Pipeline",
+output register (A2), as the Korhogo-MCA specification, section 3.2,
 places them. Both are run by ``make model`` outside CI and take a few seconds.
 
 Every state that a message does not expect is an error in the message model,
@@ -136,7 +136,7 @@ selects are registered at B0, and M takes priority over W.
 
 After each edge the mask and tag state of the pipeline (M where it holds the
 tag, else the SRAM and the flops) are compared with a reference that applies
-the rules of the Korhogo-MCA specification, section "Bank behavior", in
+the rules of Korhogo-MCA interface, section 5, in
 operation order. Every merge is compared with the reference on mask, state,
 response, response status and free. At B2 each use of the tag must get
 exactly one response and one free, the response first or with the free.
@@ -159,7 +159,10 @@ core reset and the lane side are also left out.
   compare reach the state bypass of the operation one cycle behind. The RTL
   must therefore select the state from M as RETIRED or unchanged using that
   compare, which lengthens the merge loop by the SRAM output and an 18-bit
-  compare.
+  compare. The RTL accesses the context SRAM at the B0 edge instead, so the
+  compare is made in the B1 cycle and its outcome is registered with M,
+  which keeps it off the merge loop. The bypass that the model checks is
+  unchanged.
 * The allocation writes its tag state at B2 like every other operation, and
   the bank's next-free choice must skip a tag whose allocation is in flight.
 * A stale ack on a FREE tag writes back the mask unchanged. Because an

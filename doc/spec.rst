@@ -33,9 +33,9 @@ are grouped in sections 2 and 3 of that document, the protocols in section
 commands in sections 6 to 9, the resets in section 10 and the cases where
 requests meet in section 11.
 
-The RTL is parameterized by ``NUM_BANKS``. The lane count (16), the
-response lane count (4), the tags per bank (256) and the scan chain count
-(16) are fixed.
+The RTL is parameterized by ``NUM_BANKS``, which is 10 in this design
+(section 5). The lane count (16), the response lane count (4), the tags
+per bank (256) and the scan chain count (16) are fixed.
 
 3 Units and pipeline
 ====================
@@ -43,28 +43,36 @@ response lane count (4), the tags per bank (256) and the scan chain count
 3.1 Units
 ---------
 
-The units are listed below, hardest first, with their instance names and
-first cell estimates at 16 banks.
+The units are listed below, hardest first, with their instance names, the
+first cell estimates at 16 banks, and the counts of a 16-bank synthesis
+that kept the hierarchy. The crossbar count is given before and after the
+retiming of section 3.6.
 
-================  ========================  ==============================================  ==========
-Module            Instance                  Function                                        Cells
-================  ========================  ==============================================  ==========
-``mca_bank``      ``gen_bank[b].u_bank``    read-merge-write pipeline with bypass, tag      3,600 each
-                                            state and next-free encoder, context port,
-                                            response buffer, timeout scrubber
-``mca_ack_xbar``  ``u_ack_xbar``            16 lane buffers of 8 entries with merging,      16,000
-                                            two-entry dispatch window, one slot per lane
+================  ========================  ==============================================  ==========  =============
+Module            Instance                  Function                                        Estimate    Measured
+================  ========================  ==============================================  ==========  =============
+``mca_bank``      ``gen_bank[b].u_bank``    read-merge-write pipeline with bypass, tag      3,600 each  7,300 each
+                                            state and pipelined next-free encoder,
+                                            context port, response buffer, timeout
+                                            scrubber
+``mca_ack_xbar``  ``u_ack_xbar``            16 lane buffers of 8 entries with merging,      16,000      22,700, then
+                                            two-entry dispatch window, one slot per lane                18,600
                                             and bank, round-robin arbiter per bank
-``mca_alloc``     ``u_alloc``               request register, bank choice, grant, mask      2,500
-                                            bus, free-tag count, command steps
-``mca_gather``    ``u_gather``              16 to 4 arbitration by response lane, output    3,000
+``mca_alloc``     ``u_alloc``               request register, registered bank               2,500       2,700
+                                            advertisements, bank choice, grant, mask bus,
+                                            free-tag count, command steps, tick count
+``mca_gather``    ``u_gather``              16 to 4 arbitration by response lane, output    3,000       3,800
                                             registers
-``mca_regs``      ``u_regs``                APB register file, configuration and status     3,000
+``mca_regs``      ``u_regs``                APB register file, configuration and status     3,000       2,200
                                             handshakes, interrupt
-wrappers          one per macro, gate or    ``mca_mask_ram``, ``mca_ctx_ram``,              1,000
+wrappers          one per macro, gate or    ``mca_mask_ram``, ``mca_ctx_ram``,              1,000       not counted
                   synchronizer              ``mca_clock_gate``, ``mca_sync``,
                                             ``mca_reset_sync``
-================  ========================  ==============================================  ==========
+================  ========================  ==============================================  ==========  =============
+
+A bank is about twice its estimate. Its 512 tag-state flip-flops bring a
+256-way read and update, and every ASAP7 flip-flop has only an inverted
+output, so each register bit brings an inverter.
 
 Inside a bank the macros are ``u_mask_ram0``, ``u_mask_ram1`` and
 ``u_ctx_ram``, and each wrapper instantiates its macro as ``u_macro``.
@@ -82,19 +90,19 @@ loads its register.
 =====  ====  ======  =====================================================================
 Stage  Edge  Unit    Work
 =====  ====  ======  =====================================================================
-A0     1     xbar    lane input register, under the lane's pins
-A1     2     xbar    drop flags for parity, destination and bank, bank decode; the ack
-                     enters its lane-bank slot when the lane buffer is empty and the slot
-                     is free, else it merges or queues
-A2     3     xbar    per-bank round-robin pick into the crossbar output register; flagged
-                     entries are dropped here and counted
-B0     4     bank    mask SRAM read addressed from the A2 register; tag state, clear
-                     vector and bypass selects registered
-B1     5     bank    merge (SRAM data, M or W) and AND with the inverted clear vector into
-                     M, zero and cleared-a-set-bit flags; context SRAM read, or written
-                     by an allocation
-B2     6     bank    mask SRAM write from M; tag state and completion resolved; a
-                     response enters the bank's response buffer and the tag is freed
+A0     1     xbar    lane input register under the lane's pins, with the destination and
+                     bank checks and the parity in three partial sums
+A1     2     xbar    parity finished, bank decode; a flagged ack is dropped and counted
+                     here; any other ack enters its lane-bank slot when the lane buffer is
+                     empty and the slot is free, else it merges or queues
+A2     3     xbar    per-bank round-robin pick into the crossbar output register
+B0     4     bank    mask SRAM and context SRAM addressed from the A2 register; a row of
+                     16 tag states, clear vector and bypass selects registered
+B1     5     bank    tag state selected from the row, merge (SRAM data, M or W) and AND
+                     with the inverted clear vector into M; next state, completion and
+                     response decided from zero and hit tests of every source
+B2     6     bank    mask SRAM and tag-state write from M; a response word with its
+                     parity enters the bank's response buffer, and the tag is freed
 G0     7     gather  per-lane arbitration over the banks' oldest entries, grant registered
 G1     8     gather  response into the lane's output register, ``rsp_valid`` high in
                      cycle 8
@@ -107,17 +115,23 @@ multicast go to one bank and a lane carries the four egress ports of one
 group, so a lane often receives several acks of one tag in a row. The lane
 buffer merges them into one entry with a 4-bit destination group, as
 Korhogo-MCA interface, section 4.3 states. A slot that is picked at an edge
-takes the lane's next entry at the same edge, so one lane can feed one bank
-on every cycle.
+is free from that edge on and takes the lane's next entry at the following
+edge, so one lane feeds one bank at most every second cycle. The other
+lanes fill the cycles between.
 
 A cycle model with broadcast masks gives 0.21 acks per bank per cycle
 without merging, and 0.66 with masks of 8 or 16 port groups. With merging
 the lanes, and not the banks, set the limit. With independent acks the
-crossbar gives about 0.82, where plain head-of-line queues give 0.56.
+crossbar gives about 0.82, where plain head-of-line queues give 0.56. The
+workload run measures 1.599 acks per bank per cycle at 10 banks with all
+16 lanes busy.
 
-The slot is written at A1 with drop flags and is not held back by the
-parity tree. The pick at A2 drops flagged entries, which keeps the slot
-write within one cycle from lane 0 to the far bank's slot.
+The destination and bank checks and three partial parity sums are made in
+the lane input register at A0. A flagged ack is dropped in its lane at A1,
+where its credit returns and its drop is counted. It never enters a slot
+and never merges. The slot write therefore waits only on a three-input XOR
+of the partial sums, not on the parity tree, which keeps it within one
+cycle from lane 0 to the far bank's slot.
 
 3.3 Merge loop
 --------------
@@ -128,10 +142,18 @@ had the same tag, else W (the value written at the previous edge) when the
 operation two ahead had it, else the SRAM data. An operation two behind
 needs W because its read shares an edge with the earlier write and returns
 old data. M and W carry the tag state with the mask, but the loop itself
-holds only the mask. The tag state, the retire's txn_id test and the
-completion decision are resolved at B2, against the state that the
-operations ahead have left, so the state path never passes through the
-SRAM data in one cycle.
+holds only the mask and registered selects.
+
+The tag state is read at B0 as the row of 16 entries that holds the tag,
+and the entry is selected at B1 by a decoded column. A state written at the
+B0 edge is missing from that row, and the W bypass supplies it. The context
+SRAM is addressed at edge 4 together with the mask SRAMs, so the retire's
+txn_id and the response context are read data in B1. The next state, the
+retire's txn_id test and the completion are decided in B1 against the state
+that the operations ahead have left. Zero and hit tests are made on every
+source (M, W, each mask SRAM and a new mask) in parallel, so only one-bit
+results pass the select on the way to the outcome, which is registered with
+M at edge 5.
 
 An operation sends a response or frees a tag only when it clears a bit
 that was set and leaves the mask zero, or when it is an empty-mask
@@ -149,21 +171,35 @@ the request handshake.
 Stage  Edge  Unit    Work
 =====  ====  ======  =====================================================================
 R0     1     alloc   request register, ``now`` captured as the stamp
-R1     2     alloc   bank choice, ``grant_valid`` and ``grant_tag`` registered,
-                     reservation of the bank's B0 slot at edge 4
-R2     3     alloc   mask bus register; the bank writes the tag state
+R1     2     alloc   bank choice from the registered advertisements, ``grant_valid``
+                     and ``grant_tag`` registered, take and reservation of the bank's B0
+                     slot at edge 4
+R2     3     alloc   mask bus register; the bank writes the tag state and registers the
+                     operation's index from its own record of the taken tag
 B0     4     bank    the operation meets its reserved slot
 =====  ====  ======  =====================================================================
 
-Each bank advertises its lowest free index. Round robin picks the next
-eligible bank after the last one chosen. A bank chosen at edge t is not
-chosen at edges t+1 to t+3, because its tag state is written at t+1, its
-next-free encoder is registered at t+2 and the advertised index reaches the
-allocator at t+3. One request per cycle thus needs four eligible banks.
-``req_ready`` is loaded at edge t and is high only when a bank will be
-eligible at the bank choice of edge t+2, which serves a handshake in
-cycle t. The allocator keeps the free-tag count, counting allocations when
-they are granted and frees when the bank reports them.
+Each bank advertises one free index from a two-stage encoder, which picks
+a group of 16 tags round robin and then the lowest free tag in that group.
+The allocator registers every bank's advertisement and room flags before
+its choice, so the choice starts from local flip-flops. Round robin picks
+the next eligible bank after the last one chosen.
+
+A bank chosen at edge t is not chosen at edges t+1 to t+3. The taken tag's
+state is written at edge t+1, and the bank advertises its next free index
+at the same edge. The allocator registers that advertisement at edge t+2,
+and the choice at edge t+3 uses it. One request per cycle thus needs four
+eligible banks. ``req_ready`` is loaded at edge t and is high only when a
+bank will be eligible at the bank choice of edge t+2, which serves a
+handshake in cycle t. The allocator keeps the free-tag count, counting
+allocations when they are granted and frees up to three cycles after the
+bank reports them.
+
+A mask bus operation for a bank always follows its reservation by one edge.
+The bank therefore takes the operation's index from a register of its own,
+loaded at the reservation edge, and selects the operation by its registered
+reservation. No bank compare and no wire from the allocator lies on the
+path to the tag-state read and the SRAM addresses.
 
 The crossbar grants a bank only while the bank's response buffer has room
 for every operation in flight, reserved ones included, and the allocator
@@ -182,8 +218,9 @@ file after B2.
 ------------------------
 
 The global tick count ``now`` and its prescaler sit in the allocator. Each
-bank's scrubber reads the context SRAM in cycles with no operation at B1,
-sweeping indices 0 to 255, and compares the stored stamp with ``now``. When
+bank's scrubber takes the B0 edge of cycles with no operation, reading the
+tag state and the context SRAM and sweeping indices 0 to 255. The read data
+is registered with ``now`` before the age compare. When
 64 cycles pass without an idle cycle, the bank withholds ack grants for one
 cycle to take one. An expired tag is offered to the single timeout log,
 banks in fixed priority. The rules are in Korhogo-MCA interface, section 8.
@@ -194,26 +231,72 @@ window is at least 32,768 cycles. The forced slot makes a full sweep take
 at most 256 x 64 = 16,384 cycles, so every expired tag is visited while it
 is expired.
 
+3.6 Changes made for timing
+---------------------------
+
+Trial synthesis and the first placement at 10 banks missed the clock on
+paths that crossed the die or started at the reset synchronizer. The RTL
+was retimed as listed below, and every testbench run passed afterwards with
+its figures unchanged. The effects at the ports are specified in
+Korhogo-MCA interface, sections 4 and 10.
+
+.. list-table:: Changes made for timing
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Effect
+   * - Local copy of the core reset in every unit (``u_alloc``, each
+       bank, lane and crossbar column, ``u_gather``, ``u_regs``)
+     - No path starts at the synchronizer's fan-out. The core leaves
+       reset one edge later, so the ports release one cycle later
+       (``req_ready`` first high in cycle r+4, credits in cycles r+4 to
+       r+11).
+   * - Ack checks in the lane input register
+     - The slot write waits on a three-input XOR. A flagged ack is
+       dropped at A1 and never enters a slot or merges.
+   * - Tag-state row read at B0, entry selected at B1
+     - The 256-way read is split over two cycles.
+   * - Context SRAM accessed at edge 4
+     - The txn_id and the context are read data in B1, beside the merge.
+   * - Advertisements and room flags registered in the allocator
+     - The bank choice starts from local flip-flops. The choice of edge
+       t+3 is the first to see a bank's new index.
+   * - Mask bus operations indexed from a local register
+     - The tag-state read and the SRAM addresses start from a register in
+       the bank.
+   * - Response words stored with their parity in the bank
+     - The gather's output path holds no parity tree.
+   * - Gather selects by one-hot grant copies and skips a bank for two
+       edges after its grant
+     - No bank is granted twice for one entry. One bank sends at most one
+       response per response lane every three cycles.
+   * - Event counts registered, counters split after their low five bits
+     - A counter shows an event up to three cycles after it.
+
+At trial placement after these changes, the merge loop kept 163 ps and the
+``req_ready`` path 110 ps of setup margin, against the 80 ps of section 10.
+
 4 Memories
 ==========
 
-Each bank holds 256 tags in three macros, so 16 banks use 48. The tag
+Each bank holds 256 tags in three macros, so the 10 banks use 30. The tag
 index bit 0 selects the mask SRAM, and index bits 7:1 address it. The
 macros are listed below.
 
 =============  ======================  ===========  =====  =====  ==============================
 Use            Macro                   Size (um)    Bank   Total  Ports
 =============  ======================  ===========  =====  =====  ==============================
-pending masks  ``fakeregfile_128x64``  8.36 x 33.6  2      32     1R1W, read and write clocks
+pending masks  ``fakeregfile_128x64``  8.36 x 33.6  2      20     1R1W, read and write clocks
                                                                   both on ``clk``
-context        ``fakeram7_256x32``     8.36 x 42.0  1      16     single port
+context        ``fakeram7_256x32``     8.36 x 42.0  1      10     single port
 =============  ======================  ===========  =====  =====  ==============================
 
-A bank's macros cover 2 x 280.9 + 351.1 = 912.9 um^2, so 16 banks take
-14,607 um^2. The mask SRAM is read at B0 and written at B2, and one bank
+A bank's macros cover 2 x 280.9 + 351.1 = 912.9 um^2, so 10 banks take
+9,129 um^2. The mask SRAM is read at B0 and written at B2, and one bank
 operation per cycle reads only one of the pair. The context SRAM is
-accessed at B1 only, read by every ack and retire and written by an
-allocation, and the scrubber reads it in idle cycles.
+accessed at the B0 edge only, read by every ack and retire and written by
+an allocation, and the scrubber reads it in idle cycles.
 
 Both macros have only typical timing views. Their paths take a 10% derate,
 and every figure that rests on them is marked as an estimate. The kit
@@ -229,17 +312,30 @@ pins, supply pins included, are on the left edge on M4.
 way the sign-off size check counts them, and ``NUM_BANKS`` is then set
 between 10 and 16 to come nearest 80,000 cells, while staying under
 110,000 synthesized cells so that sign-off fits the machine. It is kept
-even, so that the two rows of tiles stay paired (section 6.2). The count
-falls by about 4,600 cells for each bank removed (3,600 for the bank and
-about 1,000 for its crossbar slots and arbiter).
+even, so that the two rows of tiles stay paired (section 6.2).
 
-The estimate of section 3.1 gives about 83,000 cells at 16 banks, and a
-recount of the crossbar's flip-flops gives up to 88,000. The tag state
-alone takes 512 flip-flops per bank, so the bank estimate is the most
-likely to grow.
+The estimate of section 3.1 gave about 83,000 cells at 16 banks. Trial
+synthesis at 16 banks gave 133,680 cells (139,896 by the sign-off size
+check), above the 110,000 at which sign-off fits the machine. The measured
+bank is about twice its estimate (section 3.1), and the count falls by
+about 7,500 cells for each bank removed. Ten banks gave 88,781 cells, the
+count in the accepted range nearest 80,000, so ``NUM_BANKS`` is set to 10,
+with 30 SRAM macros and 2,560 tags.
 
-Trial synthesis at 16 banks gave [count to be filled in] cells, so
-``NUM_BANKS`` is set to [value to be filled in].
+The timing changes of section 3.6 and their register copies raised the
+10-bank count. The current synthesis gives the figures below, which count
+the macros as cells.
+
+==========================  ==============
+Figure                      10 banks
+==========================  ==============
+cells                       104,656
+flip-flops                  24,786
+clock gates (``ICGx3``)     493
+SLVT cells                  3,366 (3.2%)
+SRAM macros                 30
+cell area                   24,194 um^2
+==========================  ==============
 
 6 Floorplan
 ===========
@@ -248,68 +344,79 @@ Trial synthesis at 16 banks gave [count to be filled in] cells, so
 -----------
 
 Utilization is synthesized standard-cell area with scan, plus macro area,
-over the core area. The starting outline is derived below from the
-estimate of section 3.1 at 16 banks. About a quarter of the 83,000 cells
-are scan flip-flops (``SDFHx1``, 0.365 um^2), and the others average about
-0.09 um^2.
+over the core area. The floorplan script derives the outline from the
+synthesized netlist at 56% utilization and 1.5:1, counting every flip-flop
+at the size of its scan twin. The figures below are those of the 10-bank
+netlist, whose 24,741 flip-flops are counted as ``SDFH``.
 
 =======================================  ==============
 Item                                     Area (um^2)
 =======================================  ==============
-20,750 scan flip-flops                   7,570
-62,250 other cells                       5,600
-48 macros                                14,610
-total                                    27,780
-core at 56% utilization                  49,610
+standard cells, flip-flops as ``SDFH``   17,054
+30 macros                                9,129
+total                                    26,184
+core at 56% utilization                  46,756
 =======================================  ==============
 
-A 1.5:1 rectangle of that area is about 273 by 182 um (674 rows of
-0.27 um). The first synthesis corrects the cell area and the bank count,
-the outline is recomputed with the same rule, and it is fixed at RTL
-freeze. The die adds a margin of 2 um on each side for pins.
+A 1.5:1 rectangle of that area is 264.8 by 176.5 um. The width is snapped
+to a 0.432 um grid (sites and the M3 to M5 tracks) and the height to
+2.16 um (eight rows), which gives a core of 264.816 by 177.120 um (656
+rows of 0.27 um) at 55.8% utilization. The die adds a margin of 2.16 um
+on each side for pins and comes to 269.136 by 181.440 um. The outline
+follows the netlist until RTL freeze and is then fixed. Placement and
+repair raise the utilization to 59% at the routed stage.
 
 6.2 Regions
 -----------
 
 The floorplan follows the data flow. Acks enter in the north, requests,
 grants and responses leave in the south, and the banks lie between. The
-regions are listed below, with their heights taken from the estimate.
+regions are listed below with their sizes as the floorplan script computes
+them.
 
-===========  =================  ===================================================================
-Region       Place              Contents
-===========  =================  ===================================================================
-west         band 14 um wide    register file, APB and scan pins, ``pclk``, resets
-north strip  top 20 um          lane buffers under their pins in lane order, lane data running
-                                east to west along the strip, each bank's slots and arbiter at the
-                                head of its column
-bank array   two rows of tiles  tile column c holds bank c in the south row and bank c +
-                                ``NUM_BANKS``/2 in the north row
-south strip  bottom 16 um       allocator and gather in the middle under the request, grant and
-                                response pins, mask bus along the strip and up each column
-===========  =================  ===================================================================
+===========  ======================  ================================================================
+Region       Place                   Contents
+===========  ======================  ================================================================
+west         band 13.4 um wide       register file, APB, reset and scan pins, ``pclk``, the spare
+                                     group on ``pclk``
+north strip  top 22.3 um             lane buffers under their pins in lane order, lane data running
+                                     east to west along the strip, each bank's slots and arbiter at
+                                     the head of its column
+bank array   two rows of five tiles  tile column c holds bank c in the south row and bank c + 5 in
+                                     the north row
+south strip  bottom 17.3 um          allocator and gather in the middle under the request, grant and
+                                     response pins, mask bus along the strip and up each column
+===========  ======================  ================================================================
 
-With 16 banks the array is 8 columns of about 32.4 um across 259 um, and
-each row of tiles is about 70 um high.
+The west band is 5% of the core width. The bank array is 5 columns of
+50.3 um across the remaining 251.4 um, and 137.5 um high: each row is a
+stack of two mask SRAMs (67.7 um) and the rows are 2.16 um apart. The
+strips share the remaining 39.6 um, 42% to the south strip, because the
+crossbar in the north strip is about three times the allocator and gather.
 
 6.3 Bank tile
 -------------
 
 Each tile holds one bank. The objects of a tile are placed as below.
 
-==================  =================================  ==========================================
-Object              Position                           Orientation
-==================  =================================  ==========================================
-``u_mask_ram0``     west side, south half              mirrored (MY), pins facing east
-``u_mask_ram1``     west side, above ``u_mask_ram0``   mirrored (MY), pins facing east
-``u_ctx_ram``       east side, south end               R0, pins facing west
-bank logic          channel between the macros and     placed by the placer
-                    the area above ``u_ctx_ram``
-==================  =================================  ==========================================
+==================  ========================================  ==========================================
+Object              Position                                  Orientation
+==================  ========================================  ==========================================
+``u_mask_ram0``     west side, lower half of the stack        mirrored (MY), pins facing east
+``u_mask_ram1``     west side, above ``u_mask_ram0``          mirrored (MY), pins facing east
+``u_ctx_ram``       east side, at the end next to the         R0, pins facing west
+                    array's middle (north end in the south
+                    row, south end in the north row)
+spare group         channel center, halfway up the stack      fixed, one per tile
+bank logic          channel between the macros and the        placed by the placer
+                    area beside ``u_ctx_ram``
+==================  ========================================  ==========================================
 
-Adjacent tiles put their macros back to back, so each pair of macro
-columns needs only a 1 um halo. The channel side of a macro gets a 2 um
-halo for pin access. A tile of 32.4 by 70 um less its macros and halos
-leaves about 1,000 um^2 for about 580 um^2 of bank logic.
+Adjacent tiles put their macros back to back with a 1.728 um gap. Every
+macro gets a halo of 2.16 um across and 1.08 um up and down, in which no
+row is left. A tile of 50.3 um leaves a channel of about 27 um between the
+halos of its two macro columns. Only the R0 and MY orientations keep the
+macros' M4 pins on their tracks.
 
 M1 to M4 are blocked over macros. Long east-west buses use M6, and
 north-south buses use M5 and M7. Signals stay on M1 to M7.
@@ -324,48 +431,54 @@ east or from south to north.
 Edge   Layer  Pins
 =====  =====  =======================================================================
 north  M5     ack lanes 0 to 15 from west to east, each lane's ``ack_valid``,
-              ``ack_data`` and ``ack_credit`` bits together above its lane buffer
+              ``ack_data`` and ``ack_credit`` bits together above its lane buffer,
+              spread evenly over the bank array's width
 south  M5     response lanes 0 and 1, ``req_*``, ``grant_*``, response lanes 2 and 3,
-              centered on the allocator and gather
-west   M6     ``clk``, within 5 um of the southwest corner
-west   M4     ``rst_n``, scan ports, APB ports, ``pclk``, ``presetn``
+              spread evenly over tile columns 1 to 3 above the allocator and gather
+west   M6     ``clk``, 1 um above the core's south edge
+west   M4     ``rst_n``, ``presetn``, ``pclk`` and the APB ports, in the middle third
+              of the edge
+west   M6     ``scan_en`` at mid height; ``scan_in`` and ``scan_out`` of chain k
+              (0 to 14) at the height of the k-th of 15 bands, chain 15 beside the
+              APB pins
 =====  =====  =======================================================================
 
 The north edge carries 384 pins, the south edge 307 and the west edge
-119. The north pins span the 259 um of the bank array, one every 0.67 um,
-against a 0.048 um M5 pitch.
+119. The north pins span the 251.4 um of the bank array, one every
+0.65 um, against a 0.048 um M5 pitch. The south pins span 150.9 um.
 
 7 Power grid
 ============
 
-The grid uses M1 and M2 rails, straps on M5 and M6, and a mesh on M8 and
-M9. The block's supply pins are its M9 stripes. The layers are listed
-below with their starting widths and pitches, which the first IR analysis
-sets.
+The grid uses M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8
+and M9. The block's supply pins are its M9 stripes. The layers are listed
+below as the power grid script builds them.
 
 =====  =========  ==========  ===========  ==========================================
 Layer  Direction  Width (um)  Pitch (um)   Use
 =====  =========  ==========  ===========  ==========================================
 M1     H          0.018       0.54         rails on the cell rows
 M2     H          0.018       0.54         rails on the cell rows
-M5     V          0.12        2.16         straps, over the macros too
-M6     H          0.288       4.32         straps
-M8     H          1.0         10.8         mesh
-M9     V          1.0         10.8         mesh and block supply pins
+M5     V          0.12        5.4          straps
+M6     H          0.288       5.4          straps
+M7     V          0.544       21.6         sparse straps joining M6 to M8
+M8     H          1.6         10.8         mesh
+M9     V          1.6         10.8         mesh and block supply pins
 =====  =========  ==========  ===========  ==========================================
 
-The M5 straps cross the macros and drop onto their M4 supply pins. The grid
-is fed at stated bump positions, not along every strap. These are the
-crossings of a 6 by 4 grid over the core, at x = (k + 0.5) W/6 and
-y = (m + 0.5) H/4, with VDD and VSS alternating like a checkerboard, so
-each net has 12 feed points. The power grid script and the sign-off
-configuration use the same points.
+The M7 straps are kept sparse because M7 carries the north-south buses.
+Over each macro an M5 grid at 2.88 um pitch drops onto the macro's M4
+supply pins and joins the M6 straps.
 
 Static IR drop must stay within 3% on each rail, which is 18.9 mV at the
-slow corner's 0.63 V. The 48 macros draw 2 mW each, 96 mW in all, and the
-standard cells draw what the workload run gives. The drop is shared about
-equally between the mesh and the straps with their rails, and the strap
-widths are set from the first analysis.
+slow corner's 0.63 V. The 30 macros draw 2 mW each, 60 mW in all, and the
+standard cells draw what the workload run gives. The grid is to be fed at
+stated bump positions, the crossings of a 6 by 4 grid over the core, at
+x = (k + 0.5) W/6 and y = (m + 0.5) H/4, with VDD and VSS alternating like
+a checkerboard, so that each net has 12 feed points. These points and the
+2 mW per macro are not yet given to the sign-off configuration, whose IR
+analysis therefore feeds each net along all its M9 pins. Until they are,
+the measured drop is not the figure that this section asks for.
 
 8 Clocks and resets
 ===================
@@ -387,16 +500,15 @@ own chains.
 --------------
 
 The clock pin sits at the southwest corner, so the northeast tiles lie
-farthest from the root and set the insertion delay. A placed trunk on M6
-and M7 runs to the middle of the bank array. An H-tree from there feeds the
-tile centers and the strip centers, and the tree builder works only below
-those taps. SRAM clock pins join the register tree of their tile, with no
-separate macro tree. ``pclk`` has its own small tree in the west region.
+farthest from the root and set the insertion delay. Insertion delay must
+stay within 380 ps and skew within 60 ps at the slow corner, to match the
+ingress and egress neighbors.
 
-Insertion delay must stay within 380 ps and skew within 60 ps at the slow
-corner, to match the ingress and egress neighbors. The insertion to the
-northeast tile is estimated below from the kit's slow-corner tables for
-SLVT cells (``BUFx12f`` and ``ICGx1``).
+The planned tree had a placed trunk on M6 and M7 to the middle of the bank
+array and an H-tree from there to the tile and strip centers, with the
+tree builder working only below those taps. Its insertion to the northeast
+tile was estimated below from the kit's slow-corner tables for SLVT cells
+(``BUFx12f`` and ``ICGx1``).
 
 ===============================================  ===========  ===========  ==========
 Segment                                          Length (um)  Cells        Delay (ps)
@@ -410,17 +522,46 @@ leaf wires and flip-flop pin slew                                          13
 total                                                                      330
 ===============================================  ===========  ===========  ==========
 
-A clock gate that drives 28 flip-flops adds about 23 ps. The same tables
-give stage delays about 1.45 times longer in RVT and 1.17 times in LVT,
-which puts the path at about 480 to 515 ps in RVT and 385 to 415 ps in LVT.
-The trunk, the H-tree, the buffers below the taps and the clock gates are
-therefore SLVT, and no clock gate drives more than 16 flip-flops unless
-``mca_clock_gate`` uses ``ICGx2``. The tree builder below the taps is held
-to 40 ps of skew, which leaves 20 ps for imbalance between the taps. Port
-budgets count from the mean clock arrival at the registers, so the port
-registers are kept near the mean.
+The same tables give stage delays about 1.45 times longer in RVT and 1.17
+times in LVT, which puts the path at about 480 to 515 ps in RVT and 385 to
+415 ps in LVT. The clock tree and the clock gates are therefore SLVT.
 
-SLVT cells stay at 28% of the cells or less. The clock tree is their first
+The tree is built as follows. The tree builder makes the whole tree of each
+clock from the clock pin, with SLVT buffers (``BUFx4f`` to ``BUFx16f``,
+root ``BUFx24``), clusters of at most 24 sinks and a skew bound of 30 ps.
+No tree net gets a wider routing rule, because the roots of the gated
+branches would take two tracks each in the south strip. Every clock gate
+is an SLVT ``ICGx3`` inside ``mca_clock_gate``. The SRAM clock pins are
+taken off the clock before the tree is built, so that the tree builder
+makes no separate macro tree. Each SRAM is then clocked from the net that
+feeds the leaf buffer of the nearest ungated register, through an SLVT
+``BUFx12f`` of its own, so its pins see the registers' latency. ``pclk``
+gets its own tree from the west edge.
+
+No placed trunk and no H-tree are built yet, which is an open deviation
+from the tree designed above. The tree builder's tree alone meets the
+insertion and skew limits, as the figures below show, but it is not yet
+the structure that this section designs.
+
+The project's clock check (``make clock-check``) measures the routed tree
+with extracted parasitics at the slow corner. Its figures are given below.
+
+==========================  ==========  ==========
+Figure                      Measured    Limit
+==========================  ==========  ==========
+``clk`` insertion delay     299.8 ps    380 ps
+``clk`` skew                35.1 ps     60 ps
+``pclk`` insertion delay    150.4 ps    380 ps
+``pclk`` skew               5.7 ps      60 ps
+SLVT share of the cells     5.7%        28%
+==========================  ==========  ==========
+
+The latest ``clk`` sink is a mask SRAM clock pin in bank 2, and the
+earliest a tag-state flip-flop in bank 9. All 50 SRAM clock pins are on
+the register tree.
+
+Port budgets count from the mean clock arrival at the registers. SLVT
+cells stay at 28% of the cells or less. The clock tree is their first
 user, then the gather and crossbar arbiters.
 
 8.3 Resets
@@ -428,10 +569,16 @@ user, then the gather and crossbar arbiters.
 
 Each domain has its own reset input, ``rst_n`` for ``clk`` and ``presetn``
 for ``pclk``. Each passes through ``mca_reset_sync``, which asserts
-asynchronously and releases through two stages. All other flip-flops use a
-synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
-one. The behavior of each reset alone at every port is specified in
-Korhogo-MCA interface, section 10.
+asynchronously and releases through two stages. Every unit of the core
+takes a local copy of the synchronized core reset in one flip-flop that
+is set asynchronously with it and released one edge after it: ``u_alloc``,
+``u_gather``, ``u_regs``, each bank, and each lane and column of the
+crossbar (39 copies at 10 banks). No path then starts at the synchronizer's
+fan-out, and the core's flip-flops leave reset one edge later, at edge r+4
+for ``rst_n`` high from cycle r. All other flip-flops use a synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous one. The
+behavior of each reset alone at every port is specified in Korhogo-MCA
+interface, section 10.
 
 The register file's configuration reaches the core through a handshake
 whose core half stays idle until it sees the APB side out of reset. Its
@@ -442,28 +589,29 @@ copies of core state come back through a continuous snapshot handshake.
 
 Full scan uses ``SDFH`` flip-flops, with 16 chains kept within one clock
 domain and stitched by placement. Chains 0 to 14 hold the ``clk``
-flip-flops and chain 15 the ``pclk`` ones. With about 20,000 ``clk``
-flip-flops a chain holds about 1,350, which takes 13.5 us to load at
-100 MHz. Every clock gate is an ICG cell behind ``mca_clock_gate``, with
-its test enable on ``scan_en``, and ``scan_en`` gets its own buffer tree.
-The four flip-flops of the two reset synchronizers have an asynchronous
-reset and stay off the chains. Both resets are held high in shift mode.
-The macros are not tested through scan.
+flip-flops and chain 15 the ``pclk`` ones. At 10 banks a ``clk`` chain
+holds 1,634 or 1,635 flip-flops, which take 16.4 us to load at 100 MHz,
+and chain 15 holds 244. Every clock gate is an ICG cell behind
+``mca_clock_gate``, with its test enable on ``scan_en``, and ``scan_en``
+gets its own buffer tree. The 45 flip-flops with an asynchronous reset
+stay off the chains: the four of the two reset synchronizers, the two of
+the register file's own synchronizer of the core reset, and the 39 local
+reset copies of section 8.3. Both resets are held high in shift mode. The
+macros are not tested through scan.
 
 Spare cells sit on existing clock leaves and chains, so that the later
-revisions add no clock tree and no chain. The groups are sized from the
-changes of section 11 and are listed below.
+revisions add no clock tree and no chain. Every group holds a tie cell,
+two each of ``NAND2x1`` and ``NOR2x1``, one each of ``INVx2``,
+``BUFx2``, ``AOI22x1`` and ``OAI22x1``, and two ``SDFHx1`` on the
+group's clock, with all inputs tied low. The groups are placed as below.
 
-==========================  ======  ===========================================
-Place                       Groups  Cells in each group
-==========================  ======  ===========================================
-each bank tile              1       2 scan flip-flops, 4 NAND2, 4 NOR2, 2 INV,
-                                    2 AO22, 1 MUX2
-beside the allocator        2       4 scan flip-flops, 6 NAND2, 6 NOR2, 2 INV,
-                                    2 AO22, 2 XOR2
-beside the register file    2       4 scan flip-flops, 4 NAND2, 4 NOR2, 2 INV,
-                                    2 AO22
-==========================  ======  ===========================================
+==========================  ======  =====================
+Place                       Groups  Clock
+==========================  ======  =====================
+each bank tile              1       ``clk``
+beside the allocator        1       ``clk``
+west band                   1       ``pclk``
+==========================  ======  =====================
 
 10 Timing budgets
 =================
@@ -506,6 +654,26 @@ merge loop's longest input is the mask SRAM's read data, which carries the
 10% derate. The ``req_ready`` path starts at the banks' advertised indices
 and room flags, registered at the allocator, and ends at the ready
 register.
+
+The routed layout of the 10-bank netlist gives the slacks below, from the
+flow's timing analysis after each step with the design's constraints (5%
+OCV, 10% on the macros, uncertainty included). Figures that rest on the
+SRAM timing views are estimates, because those views are typical only.
+
+==============================  ==============  ==============  =========  =========
+Step                            Setup WNS (SS)  Setup TNS (SS)  Hold (SS)  Hold (FF)
+==============================  ==============  ==============  =========  =========
+clock tree built                -71.3 ps        -758.0 ps       -45.1 ps   -40.4 ps
+after repair at the tree        +1.5 ps         0               +18.3 ps   -0.2 ps
+global route                    -40.7 ps        -262.6 ps       +17.0 ps   +2.0 ps
+after repair at global route    +10.3 ps        0               +21.4 ps   +3.8 ps
+detailed route                  +17.6 ps        0               +15.7 ps   +0.2 ps
+==============================  ==============  ==============  =========  =========
+
+The detailed route has no router violation and one global routing edge
+over capacity. The setup slack at the fast corner is +188.8 ps. These are
+the flow's figures, and sign-off times the same layout again with its own
+extraction.
 
 11 Later revisions
 ==================
@@ -631,9 +799,15 @@ Run                            Content
                                empty-mask requests and retires arriving
 ``+test=one_bank``             free tags left in one bank only, grant latency and request rate
 ``+test=random``               random traffic, stalls, request replacement and commands
+``+test=models``               the directed cases taken from the model counterexamples and cover
+                               points (Korhogo-MCA protocol models, section 7), with one free tag
+                               left so that acks can follow the grant by one and two cycles
 =============================  =====================================================================
 
-Each later revision runs the same ten tests from its patched testbench. In
+The figures of the last runs are 1.599 acks per bank per cycle and 1.000
+requests per cycle in the workload run, and 8 cycles in the latency run.
+
+Each later revision runs the same eleven tests from its patched testbench. In
 ``mca_eco1`` the ``+test=errors`` run adds RETRY acks and checks that their
 bits stay set. In ``mca_eco2`` the ``+test=one_bank`` run also exhausts the
 tags with bulk requests down to the reserve, checks that a bulk request
@@ -660,10 +834,24 @@ Figure                         Run        Target   Definition
 12.4 Other checks
 -----------------
 
-The project's own scripts cover what the sign-off command does not: a scan
-shift simulation through every chain of the stitched netlist, a short
-four-state simulation in which no control output (``req_ready``,
-``ack_credit``, ``grant_valid``, ``rsp_valid``, ``apb_ready``,
-``apb_slverr``, ``apb_irq``) is unknown after reset, the clock tree script
-that reports insertion and skew against section 8.2, and a check of the
-placed design against the floorplan and scan targets of sections 6 and 9.
+The project's own scripts cover what the sign-off command does not. They
+are listed below with their make targets. Each has a companion target that
+feeds it a spoiled input, which it must refuse.
+
+=======================  ===================================================================
+Target                   Check
+=======================  ===================================================================
+``make scan-sim``        shift simulation of the stitched netlist through every chain
+``make xcheck``          short four-state simulation in which no control output
+                         (``req_ready``, ``ack_credit``, ``grant_valid``, ``rsp_valid``,
+                         ``apb_ready``, ``apb_slverr``, ``apb_irq``) is unknown after reset
+``make clock-check``     insertion, skew and SLVT share of the routed tree against
+                         section 8.2, with extracted parasitics at the slow corner
+``make layout-check``    the placed design against the floorplan and scan targets of
+                         sections 6 and 9
+``make route-check``     no router violation, no unrouted net and no negative slack that
+                         the list of open sign-off items does not name
+``make equiv``           the synthesized or routed netlist proven equal to the RTL, with
+                         ``scan_en`` held at 0 and the scan outputs removed
+``make model``           both protocol models, outside CI
+=======================  ===================================================================
