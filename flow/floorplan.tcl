@@ -85,7 +85,7 @@ close $report
 # ============================================================================
 # SRAM tiles
 # ============================================================================
-# Two rows of eight tiles, bank c south and bank c + 8 north in column c.
+# Two rows of tiles, bank c south and bank c + NUM_BANKS/2 north in column c.
 # Mask SRAMs stand on the west side of a tile with their pins turned east
 # (MY), the context SRAM on the east side with its pins facing west (R0), so
 # neighbouring tiles meet back to back. Only R0 and MY keep the M4 pins on
