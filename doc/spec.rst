@@ -362,9 +362,13 @@ A 1.5:1 rectangle of that area is 264.8 by 176.5 um. The width is snapped
 to a 0.432 um grid (sites and the M3 to M5 tracks) and the height to
 2.16 um (eight rows), which gives a core of 264.816 by 177.120 um (656
 rows of 0.27 um) at 55.8% utilization. The die adds a margin of 2.16 um
-on each side for pins and comes to 269.136 by 181.440 um. The outline
-follows the netlist until RTL freeze and is then fixed. Placement and
-repair raise the utilization to 59% at the routed stage.
+on each side for pins and comes to 269.136 by 181.440 um. The RTL is
+frozen with this netlist, and the outline is fixed at these figures: the
+floorplan script now sets the core to 264.816 by 177.120 um and still
+reports the outline that 56% would give, so a drift of the netlist shows.
+The die area is 48,831 um^2. Placement and repair raise the utilization to
+59% at the routed stage. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 6.2 Regions
 -----------

@@ -58,8 +58,15 @@ set core_width  [expr {$core_height * $aspect_ratio}]
 # 2.16 um grid up (eight rows, M4 tracks), so macro places land on both.
 set grid_x 0.432
 set grid_y 2.16
-set core_width  [snap $core_width  $grid_x]
-set core_height [snap $core_height $grid_y]
+set derived_width  [snap $core_width  $grid_x]
+set derived_height [snap $core_height $grid_y]
+
+# Frozen outline. The RTL froze with this core, which 56% utilization at
+# 1.5:1 gave for the frozen netlist (run r04); the derivation above is still
+# reported against it, so a drift of the netlist shows in outline.rpt.
+set core_width  264.816
+set core_height 177.120
+
 set margin      2.16
 set die_width   [expr {$core_width  + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
@@ -76,7 +83,8 @@ puts $report [format "%-28s %12d"       "flops counted as scan"      $flop_count
 puts $report [format "%-28s %12.1f um2" "SRAM macros"                $macro_area]
 puts $report [format "%-28s %12.2f"     "target utilization"         $target_utilization]
 puts $report [format "%-28s %12.1f um2" "core area needed"           $core_area]
-puts $report [format "%-28s %8.3f x %.3f um" "core"                 $core_width $core_height]
+puts $report [format "%-28s %8.3f x %.3f um" "core from 56%"        $derived_width $derived_height]
+puts $report [format "%-28s %8.3f x %.3f um" "core, frozen"         $core_width $core_height]
 puts $report [format "%-28s %8.3f x %.3f um" "die"                  $die_width $die_height]
 puts $report [format "%-28s %12.3f"     "utilization of this core" \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
