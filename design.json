@@ -69,7 +69,8 @@
       "+test=rsp_stall",
       "+test=one_bank",
       "+test=random",
-      "+test=models"
+      "+test=models",
+      "+test=fill"
     ],
     "timescale": "1ns/1ps"
   },

@@ -16,7 +16,7 @@ BENCH_FILES := tb/mca_ref_pkg.sv \
                tb/mca_apb_agent.sv \
                tb/mca_tb.sv
 BENCH_TESTS := workload latency core_reset apb_reset reset_first_cycle \
-               errors timeout rsp_stall one_bank random models
+               errors timeout rsp_stall one_bank random models fill
 BENCH_BIN   := $(BENCH_DIR)/mca_tb
 
 # The kit models the clock gate in RVT only, so a run-time copy takes the

@@ -1334,6 +1334,263 @@ module mca_tb;
   endtask
 
   // ==========================================================================
+  // Test: every tag in use, errors on every lane and bank
+  // ==========================================================================
+  int        grants_of_tag[MAX_TAGS];
+  mca_random fill_rng;
+
+  always @(posedge clk)
+    if (!core_ignore && grant_valid) grants_of_tag[int'(grant_tag[11:0])]++;
+
+  function automatic logic [2:0] fill_status(int error_percent);
+    if (fill_rng.chance(error_percent)) return fill_rng.chance(50) ? ACK_ERROR : 3'(3 + fill_rng.below(5));
+    return fill_rng.chance(20) ? ACK_RETRY : ACK_OK;
+  endfunction
+
+  // Queues the pending acks of the tags in use in a random order. With
+  // hold_last set, one ack of each tag stays back, so no tag completes.
+  task automatic shuffle_acks(bit hold_last, int error_percent, int only_bank = -1, int tag_percent = 100,
+                             int index_limit = TAGS_PER_BANK);
+    int tags[$];
+    int dests[$];
+    int own[$];
+    for (int tag = 0; tag < model.num_banks * TAGS_PER_BANK; tag++) begin
+      if (model.state[tag] == TAG_FREE) continue;
+      if (only_bank >= 0 && (tag >> 8) != only_bank) continue;
+      if ((tag % TAGS_PER_BANK) >= index_limit) continue;
+      if (!fill_rng.chance(tag_percent)) continue;
+      own.delete();
+      for (int d = 0; d < DESTS; d++) if (model.pending[tag][d]) own.push_back(d);
+      own.shuffle();
+      for (int k = int'(hold_last); k < own.size(); k++) begin
+        tags.push_back(tag);
+        dests.push_back(own[k]);
+      end
+    end
+    for (int i = tags.size() - 1; i > 0; i--) begin
+      int j = int'(fill_rng.below(i + 1));
+      int swap_tag  = tags[i];
+      int swap_dest = dests[i];
+      tags[i]  = tags[j];
+      dests[i] = dests[j];
+      tags[j]  = swap_tag;
+      dests[j] = swap_dest;
+    end
+    for (int i = 0; i < tags.size(); i++) u_ack.push_ack(tags[i], dests[i], fill_status(error_percent), 0);
+  endtask
+
+  task automatic wait_acks_sent(int limit, string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!u_ack.queues_empty() && cycle < deadline) @(posedge clk);
+    if (!u_ack.queues_empty()) model.fail($sformatf("%s: acks still queued", what));
+    wait_cycles(40);
+  endtask
+
+  // a tag in use whose only pending destination is on the given lane
+  function automatic int tag_on_lane(int lane, output int dest);
+    int start_tag;
+    int total;
+    total     = model.num_banks * TAGS_PER_BANK;
+    start_tag = int'(fill_rng.below(total));
+    for (int i = 0; i < total; i++) begin
+      int tag = (start_tag + i) % total;
+      if (model.state[tag] == TAG_FREE) continue;
+      for (int k = 0; k < 4; k++)
+        if (model.pending[tag][4 * lane + k]) begin
+          dest = 4 * lane + k;
+          return tag;
+        end
+    end
+    dest = -1;
+    return -1;
+  endfunction
+
+  task automatic hold_full(string what);
+    bit rose;
+    rose = 1'b0;
+    repeat (200) begin
+      @(posedge clk);
+      if (req_ready) rose = 1'b1;
+    end
+    if (rose) model.fail($sformatf("%s: req_ready high with every tag in use", what));
+    if (!req_valid) model.fail($sformatf("%s: no request waiting", what));
+    check_free_tags(what);
+  endtask
+
+  // Bad parity, a wrong destination and a missing bank on every lane, each
+  // naming the last pending bit of a live tag, so a lost drop completes it.
+  task automatic lane_errors();
+    int     tag, dest, other_tag, other_dest, other_lane;
+    longint when;
+    when = cycle + 4;
+    for (int lane = 0; lane < ACK_LANES; lane++) begin
+      tag        = tag_on_lane(lane, dest);
+      other_lane = (lane + 1 + int'(fill_rng.below(ACK_LANES - 1))) % ACK_LANES;
+      other_tag  = tag_on_lane(other_lane, other_dest);
+      if (tag < 0 || other_tag < 0) begin
+        model.fail($sformatf("no live tag pending on lane %0d or %0d", lane, other_lane));
+        continue;
+      end
+      u_ack.push_raw(lane, tag[11:0], 6'(dest), fill_status(50), 1'b1, when);
+      u_ack.push_raw(lane, other_tag[11:0], 6'(other_dest), fill_status(50), 1'b0, when + 12);
+      if (model.num_banks < MAX_BANKS)
+        u_ack.push_raw(lane, {4'(model.num_banks + int'(fill_rng.below(MAX_BANKS - model.num_banks))), tag[7:0]},
+                       6'(dest), fill_status(50), 1'b0, when + 24);
+      when += 2;
+    end
+    wait_acks_sent(2000, "lane errors");
+    wait_cycles(40);
+    if (model.expected.size() != 0) model.fail("lane errors: dropped acks completed a tag");
+  endtask
+
+  // stale acks of every bank on every lane, spaced so that each is alone
+  task automatic stale_everywhere();
+    longint when;
+    when = cycle + 4;
+    for (int bank = 0; bank < model.num_banks; bank++)
+      for (int lane = 0; lane < ACK_LANES; lane++) begin
+        int tag = bank * TAGS_PER_BANK + int'(fill_rng.below(TAGS_PER_BANK));
+        if (model.state[tag] == TAG_FREE)
+          u_ack.push_ack(tag, 4 * lane + int'(fill_rng.below(4)), fill_status(30), when + 8 * bank);
+      end
+    wait_acks_sent(3000, "stale acks");
+  endtask
+
+  // STATUS, counters, log and free count all read 0 while the core is in reset
+  task automatic expect_core_state_clear(string what, bit core_ready_allowed);
+    logic [31:0] value;
+    logic [11:0] addresses[10] = '{REG_STATUS, REG_LOG_TAG, REG_LOG_TXN, REG_FREE_TAGS,
+                                   REG_DROP_PARITY, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034};
+    for (int i = 0; i < 10; i++) begin
+      u_apb.read(addresses[i], value);
+      if (addresses[i] == REG_STATUS && core_ready_allowed) value[0] = 1'b0;
+      if (addresses[i] == REG_FREE_TAGS && core_ready_allowed) continue;
+      if (value != 32'h0)
+        model.fail($sformatf("%s: read 0x%08h at 0x%03h, expected 0", what, value, addresses[i]));
+    end
+  endtask
+
+  task automatic long_core_reset();
+    int          tag;
+    logic [17:0] txn;
+    longint      seen, fall, limit;
+    bit          found;
+    logic [31:0] status;
+
+    // a logged tag and counters that are not zero
+    u_apb.write(REG_TIMEOUT, 32'h8000_0100);
+    wait_pclk(20);
+    one_tag(5'd21, (64'h1 << 5) | (64'h1 << 60), tag, txn);
+    u_ack.push_raw(1, tag[11:0], 6'd5, ACK_OK, 1'b1, 0);
+    u_ack.push_raw(3, tag[11:0], 6'd60, ACK_ERROR, 1'b0, 0);
+    if (model.num_banks < MAX_BANKS) u_ack.push_raw(15, {4'hF, tag[7:0]}, 6'd60, ACK_OK, 1'b0, 0);
+    limit = cycle;
+    wait_log(4000, seen, found);
+    if (!found) model.fail("core reset: tag was never logged");
+    $display("fill: tag 0x%03h logged %0d cycles after its grant", tag, seen - limit);
+    u_apb.expect_read(REG_LOG_TAG, {1'b1, 19'h0, 12'(tag)}, "log before the core reset");
+    check_counters("before the long core reset");
+
+    // A command still crossing to the core when the reset falls is aborted,
+    // so cmd_busy must clear in the reset.
+    u_apb.write(REG_CMD, release_word(12'h0C8, 3));
+    schedule_core_reset(1, 150 * clk_per_pclk);
+
+    // reads from 4 pclk cycles after the fall to the release
+    wait (cycle >= core_reset_from);
+    fall = pcycle;
+    wait (pcycle >= fall + 3);
+    while (cycle + 40 * clk_per_pclk < core_reset_until) expect_core_state_clear("in the core reset", 1'b0);
+    wait (cycle >= core_reset_until);
+
+    // right after the release, until core_ready
+    limit = pcycle + 32;
+    do begin
+      u_apb.read(REG_STATUS, status);
+      if (status[2:1] != 2'b00) model.fail($sformatf("STATUS reads 0x%08h right after the core reset", status));
+      expect_core_state_clear("right after the core reset", 1'b1);
+    end while (!status[0] && pcycle < limit);
+    wait_core_ready();
+    expect_core_state_clear("after core_ready", 1'b1);
+    u_apb.expect_read(REG_TIMEOUT, 32'h8000_0100, "TIMEOUT kept through the core reset");
+    u_apb.write(REG_TIMEOUT, TIMEOUT_DEFAULT);
+    check_counters("after the long core reset");
+    check_free_tags("after the long core reset");
+  endtask
+
+  task automatic test_fill();
+    int total;
+    int reused;
+    start();
+    fill_rng = new(seed * 19 + 7);
+    total = model.num_banks * TAGS_PER_BANK;
+    for (int t = 0; t < MAX_TAGS; t++) grants_of_tag[t] = 0;
+    u_rsp.set_ready(90);
+    u_ack.auto_ack    = 1'b0;
+    u_ack.window      = 4;
+    u_req.mask_kind   = u_req.MASK_SMALL;
+    u_req.fo_percent  = 10;
+
+    // counters off zero and a logged tag through a long core reset
+    long_core_reset();
+
+    // every tag in use, one more request waiting
+    u_req.live_cap    = total + 1;
+    u_req.generate_on = 1'b1;
+    while (model.live_tags != total && cycle < 30000) @(posedge clk);
+    if (model.live_tags != total) model.fail("fill: the tags did not all fill");
+    hold_full("first fill");
+
+    // all acks but one per tag, errors on every lane
+    shuffle_acks(1'b1, 30);
+    wait_acks_sent(20000, "first acks");
+    if (model.expected.size() != 0) model.fail("fill: a tag completed with an ack held back");
+    lane_errors();
+
+    // last acks in a random order, each freed tag granted again at once
+    shuffle_acks(1'b0, 30);
+    while ((model.live_tags != total || !u_ack.queues_empty() || model.expected.size() != 0) &&
+           cycle < 60000) @(posedge clk);
+    if (model.live_tags != total) model.fail("fill: the tags did not all fill again");
+    hold_full("second fill");
+    reused = 0;
+    for (int t = 0; t < total; t++) if (grants_of_tag[t] >= 2) reused++;
+    if (reused != total) model.fail($sformatf("fill: only %0d of %0d tags granted twice", reused, total));
+    $display("fill: %0d tags granted twice, %0d grants", reused, model.grants);
+
+    // Each bank in turn frees a random third, then all of its tags, then
+    // half of its lower rows while the others stay full, so that it alone
+    // refills from scattered rows, from empty rows and from wrapped rows.
+    for (int bank = 0; bank < model.num_banks; bank++)
+      for (int pass = 0; pass < 3; pass++) begin
+        shuffle_acks(1'b0, 30, bank, (pass == 0) ? 33 : (pass == 1) ? 100 : 50,
+                     (pass == 2) ? TAGS_PER_BANK / 2 : TAGS_PER_BANK);
+        while ((model.live_tags != total || !u_ack.queues_empty() || model.expected.size() != 0) &&
+               cycle < 90000) @(posedge clk);
+        if (model.live_tags != total) model.fail($sformatf("fill: bank %0d did not fill again", bank));
+      end
+    hold_full("bank by bank");
+
+    // second use: errors held in the tag state, then a random drain
+    u_req.generate_on = 1'b0;
+    shuffle_acks(1'b1, 40);
+    wait_acks_sent(20000, "second acks");
+    lane_errors();
+    u_ack.auto_ack = 1'b1;
+    shuffle_acks(1'b0, 20);
+    wait_until_idle(20000, "fill drain");
+    if (model.live_tags != 0) model.fail($sformatf("fill: %0d tags still in use", model.live_tags));
+    wait_cycles(100);
+    stale_everywhere();
+    finish_checks("fill");
+    $display("fill: %0d responses, %0d OK, %0d ERROR", model.responses, model.rsp_by_status[RSP_OK],
+             model.rsp_by_status[RSP_ERROR]);
+
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -1350,6 +1607,7 @@ module mca_tb;
       "one_bank":          begin watchdog = 60000;  test_one_bank();          end
       "random":            begin watchdog = 80000;  test_random();            end
       "models":            begin watchdog = 40000;  test_models();            end
+      "fill":              begin watchdog = 100000;  test_fill();              end
       default:             model.fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d grants, %0d responses, %0d acks, %0d errors",
