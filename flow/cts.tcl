@@ -20,6 +20,11 @@ set block [ord::get_db_block]
 # Sign-off wants a buffer between each switching port and the logic. The
 # clock inputs are left to the tree.
 buffer_ports -inputs -outputs
+
+# buffer_ports leaves rst_n alone, whose only loads are the synchronizer's
+# asynchronous pins, and sign-off refused the bare port (run r05).
+insert_buffer -net rst_n -buffer_cell BUFx2_ASAP7_75t_R \
+  -buffer_name rst_n_buffer -net_name rst_n_buffered
 detailed_placement
 
 # The platform estimates clock wires at the average of all layers. The tree's

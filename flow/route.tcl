@@ -27,6 +27,11 @@ set_global_routing_layer_adjustment M6 0.0
 # whose usage passes their capacity are counted.
 proc overflow_count {file} {
   set count 0
+  # The router writes the report only when some edge is full, and it would
+  # have stopped on an overflow of its own count, so no file means none.
+  if {![file exists $file]} {
+    return 0
+  }
   set report [open $file r]
   while {[gets $report line] >= 0} {
     if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
@@ -50,8 +55,9 @@ set first_overflow [overflow_count $dir/congestion.rpt]
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin 5
 # Hold gets more margin here than after the tree: extraction after routing
-# read up to 15 ps less than the global routes on the same paths.
-repair_timing -hold -hold_margin 10
+# read up to 15 ps less than the global routes on the same paths, and
+# sign-off found an ack input 2.5 ps short at FF with a margin of 10 (run r05).
+repair_timing -hold -hold_margin 20
 detailed_placement
 
 # A full route again: the incremental one left single edges over capacity
