@@ -21,10 +21,12 @@ set block [ord::get_db_block]
 # clock inputs are left to the tree.
 buffer_ports -inputs -outputs
 
-# buffer_ports leaves rst_n alone, whose only loads are the synchronizer's
-# asynchronous pins, and sign-off refused the bare port (run r05).
+# Timing repair removed the port buffer of rst_n, whose only loads are the
+# synchronizer's asynchronous pins, and sign-off refused the bare port
+# (run r05). A buffer is inserted here and held.
 insert_buffer -net rst_n -buffer_cell BUFx2_ASAP7_75t_R \
   -buffer_name rst_n_buffer -net_name rst_n_buffered
+set_dont_touch [get_cells rst_n_buffer*]
 detailed_placement
 
 # The platform estimates clock wires at the average of all layers. The tree's
