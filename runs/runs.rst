@@ -19,12 +19,15 @@ r01  16 banks, 133,680 cells  synthesis  n/a    n/a     n/a    n/a       n/a  n/
 r02  10 banks, 88,781 cells   placement  -78.3  -7,614  -10.1  0 (est.)  n/a  25,262 (60%)
 r03  10 banks, 98,495 cells   route      -39.8  -7,707  +6.5   1         0    26,541 (60%)
 r04  10 banks, 104,656 cells  route      +17.6  0       +0.2   1         0    27,872 (59%)
+r06  10 banks, 104,656 cells  route      +6.3   0       +11.6  0         0    28,096 (60%)
+r07  10 banks, 104,656 cells  route      +12.6  0       +0.4   0         0    28,120 (60%)
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
 hold repair. The negative setup of r03 lies entirely on scan_en into the
 pclk registers in the flow's own constraints (run r03). Run r05 is the
-first whole sign-off run, on the database of r04.
+first whole sign-off run, on the database of r04; runs r06 and r07 are the
+flow runs that mended what it found.
 
 2 Records
 =========
@@ -36,3 +39,5 @@ first whole sign-off run, on the database of r04.
 * r03_first_route.rst: the first clock tree and route.
 * r04_retimed_route.rst: the retimed RTL through the GDS.
 * r05_signoff.rst: the first whole sign-off run.
+* r06_signoff_fixes.rst: the reset buffer and hold margin after r05.
+* r07_reset_buffer.rst: the reset buffer held against timing repair.
