@@ -1,5 +1,5 @@
 # ============================================================================
-# setup.tcl : libraries, paths and stage helpers for the layout flow
+# setup.tcl : libraries, paths and stage procedures for the layout flow
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
