@@ -45,3 +45,17 @@ database are given below.
 
 .. code-block:: text
 
+   PASS  electrical   13 of 13 items passed, 1239 s
+   FAIL  slack        46 of 48 items passed, 1242 s
+           fail hold/func/FF: -0.003786 ns (at least 0), ack_data[307] to u_ack_xbar.gen_lane[13].u_lane.in_parity[2]$_DFF_P_/D; 1 of 51633 endpoints miss
+           fail hold/shift/FF: the same path
+   figures: period_ns=0.8 setup_slack_ns=0.020315 hold_slack_ns=-0.003786
+
+4 Open
+======
+
+The rst_n port now passes. One input path misses hold at FF by 3.8 ps in
+sign-off, the same path as in r05, while the flow read +0.4 ps on it. It
+stays open in signoff/pending; a hold buffer placed by a scripted ECO on
+the routed database is the next step, and the cause of the difference
+between the two readings of this path was not found.
