@@ -108,7 +108,7 @@ equiv-final: final
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final/mca.v
 
 route-check: final
-	python3 checks/route_check.py $(BUILD)/route/summary.rpt $(BUILD)/final/mca.def signoff/pending
+	python3 checks/route_check.py $(BUILD)/eco/summary.rpt $(BUILD)/final/mca.def signoff/pending
 
 route-check-bad: final
 	@if python3 checks/route_check.py tests/cases/route_summary_bad.rpt $(BUILD)/final/mca.def signoff/pending; then \

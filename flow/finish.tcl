@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set start [clock seconds]
 set dir [stage_dir final]
-load_stage route
+load_stage eco
 
 # ----------------------------------------------------------------------------
 # Filler cells

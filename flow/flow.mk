@@ -43,7 +43,8 @@ $(eval $(call content_stamp,scan,flow/scan.tcl $(LAYOUT_COMMON) $(BUILD)/pdn/mca
 $(eval $(call content_stamp,place,flow/place.tcl $(LAYOUT_COMMON) $(BUILD)/scan/mca.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_SETTINGS)))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(CORNER_COMMON) $(BUILD)/place/mca.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_SETTINGS)))
 $(eval $(call content_stamp,route,flow/route.tcl $(CORNER_COMMON) $(BUILD)/cts/mca.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_SETTINGS)))
-$(eval $(call content_stamp,final,flow/finish.tcl $(LAYOUT_COMMON) $(BUILD)/route/mca.odb,$(LAYOUT_SETTINGS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl $(CORNER_COMMON) $(BUILD)/route/mca.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_SETTINGS)))
+$(eval $(call content_stamp,final,flow/finish.tcl $(LAYOUT_COMMON) $(BUILD)/eco/mca.odb,$(LAYOUT_SETTINGS)))
 $(eval $(call content_stamp,stream,flow/stream.py $(FINAL_DIR)/mca.def $(KIT_LEFS) $(KIT_GDS),$(KLAYOUT)))
 
 $(STAMPS)/floorplan: $(NETLIST)
@@ -52,7 +53,8 @@ $(STAMPS)/scan:      $(BUILD)/pdn/mca.odb
 $(STAMPS)/place:     $(BUILD)/scan/mca.odb
 $(STAMPS)/cts:       $(BUILD)/place/mca.odb
 $(STAMPS)/route:     $(BUILD)/cts/mca.odb
-$(STAMPS)/final:     $(BUILD)/route/mca.odb
+$(STAMPS)/eco:       $(BUILD)/route/mca.odb
+$(STAMPS)/final:     $(BUILD)/eco/mca.odb
 $(STAMPS)/stream:    $(FINAL_DIR)/mca.odb
 
 # A stage runs its script on the previous stage's database and keeps a log
@@ -68,7 +70,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: floorplan pdn scan place cts route final
+.PHONY: floorplan pdn scan place cts route eco final
 
 floorplan: $(BUILD)/floorplan/mca.odb
 pdn:       $(BUILD)/pdn/mca.odb
@@ -76,6 +78,7 @@ scan:      $(BUILD)/scan/mca.odb
 place:     $(BUILD)/place/mca.odb
 cts:       $(BUILD)/cts/mca.odb
 route:     $(BUILD)/route/mca.odb
+eco:       $(BUILD)/eco/mca.odb
 final:     $(FINAL_DIR)/mca.gds
 
 $(BUILD)/floorplan/mca.odb: $(STAMPS)/floorplan
@@ -97,6 +100,10 @@ $(BUILD)/cts/mca.odb: $(STAMPS)/cts
 $(BUILD)/route/mca.odb: $(STAMPS)/route
 	$(call run_stage,route,route)
 	@grep -h -E '^(SLACK|router)' $(BUILD)/route/summary.rpt
+
+$(BUILD)/eco/mca.odb: $(STAMPS)/eco
+	$(call run_stage,eco,eco)
+	@grep -h -E '^(SLACK|router|hold repair)' $(BUILD)/eco/summary.rpt
 
 $(FINAL_DIR)/mca.odb: $(STAMPS)/final
 	$(call run_stage,final,finish)
@@ -158,14 +165,14 @@ layout-check-bad: $(BUILD)/place/mca.odb
 	  echo "layout check passed a spoiled placement"; exit 1; fi
 	@grep -E '^(PASS|FAIL)' $(BUILD)/tests/layout_check_bad.log
 
-# Clock insertion, skew and SLVT share, on the routed layout once it exists
-CLOCK_DEF       ?= $(BUILD)/route/mca.def
+# Clock insertion, skew and SLVT share, on the final layout
+CLOCK_DEF       ?= $(FINAL_DIR)/mca.def
 CLOCK_CHECK_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_SDC=$(FLOW_SDC)
 
-clock-check: $(BUILD)/route/mca.odb
+clock-check: $(FINAL_DIR)/mca.odb
 	@$(CLOCK_CHECK_ENV) LAYOUT_DEF=$(CLOCK_DEF) $(OPENROAD) -no_init -exit checks/clock.tcl \
-	  > $(BUILD)/route/clock_check.log 2>&1 || { grep -E '^(PASS|FAIL|  )' $(BUILD)/route/clock_check.log; exit 1; }
-	@grep -E '^(PASS|FAIL|  )' $(BUILD)/route/clock_check.log
+	  > $(FINAL_DIR)/clock_check.log 2>&1 || { grep -E '^(PASS|FAIL|  )' $(FINAL_DIR)/clock_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL|  )' $(FINAL_DIR)/clock_check.log
 
 # The check must fail on a clock tree spoiled on purpose.
 clock-check-bad: $(BUILD)/cts/mca.odb
