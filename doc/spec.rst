@@ -474,15 +474,20 @@ The M7 straps are kept sparse because M7 carries the north-south buses.
 Over each macro an M5 grid at 2.88 um pitch drops onto the macro's M4
 supply pins and joins the M6 straps.
 
-Static IR drop must stay within 3% on each rail, which is 18.9 mV at the
-slow corner's 0.63 V. The 30 macros draw 2 mW each, 60 mW in all, and the
-standard cells draw what the workload run gives. The grid is to be fed at
-stated bump positions, the crossings of a 6 by 4 grid over the core, at
-x = (k + 0.5) W/6 and y = (m + 0.5) H/4, with VDD and VSS alternating like
-a checkerboard, so that each net has 12 feed points. These points and the
-2 mW per macro are not yet given to the sign-off configuration, whose IR
-analysis therefore feeds each net along all its M9 pins. Until they are,
-the measured drop is not the figure that this section asks for.
+Static IR drop must stay within 3% on each rail. The sign-off analysis
+takes the typical corner's 0.7 V, so the limit is 21 mV. The 30 macros
+draw 2 mW each, 60 mW in all, and the standard cells draw what the
+workload run gives. The grid is fed at stated bump positions, the
+crossings of a 6 by 4 grid over the core, at x = (k + 0.5) W/6 and
+y = (m + 0.5) H/4, with VDD and VSS alternating like a checkerboard, so
+that each net has 12 feed points. Each point is moved sideways onto the
+nearest M9 stripe of its net. flow/bumps.py computes them from the routed
+DEF, and the sign-off configuration lists them.
+
+With these feed points the grid above drops 9.79% on VDD and 7.67% on VSS
+(run r08), against 2.76% and 2.42% when each net was fed along all its M9
+pins (run r05). The drop is therefore open. The worst points are the mask
+SRAMs of the west column, which lie farthest from a VDD feed point.
 
 8 Clocks and resets
 ===================
@@ -663,21 +668,30 @@ The routed layout of the 10-bank netlist gives the slacks below, from the
 flow's timing analysis after each step with the design's constraints (5%
 OCV, 10% on the macros, uncertainty included). Figures that rest on the
 SRAM timing views are estimates, because those views are typical only.
+They come from run r08.
 
 ==============================  ==============  ==============  =========  =========
 Step                            Setup WNS (SS)  Setup TNS (SS)  Hold (SS)  Hold (FF)
 ==============================  ==============  ==============  =========  =========
-clock tree built                -71.3 ps        -758.0 ps       -45.1 ps   -40.4 ps
+clock tree built                -71.3 ps        -751.6 ps       -45.1 ps   -40.4 ps
 after repair at the tree        +1.5 ps         0               +18.3 ps   -0.2 ps
-global route                    -40.7 ps        -262.6 ps       +17.0 ps   +2.0 ps
-after repair at global route    +10.3 ps        0               +21.4 ps   +3.8 ps
-detailed route                  +17.6 ps        0               +15.7 ps   +0.2 ps
+global route                    -61.3 ps        -390.0 ps       +9.7 ps    -9.6 ps
+after repair at global route    +7.8 ps         0               +21.2 ps   +3.3 ps
+detailed route                  +12.6 ps        0               +15.8 ps   +0.4 ps
+hold ECO on the routed design   +12.6 ps        0               +35.1 ps   +10.5 ps
 ==============================  ==============  ==============  =========  =========
 
-The detailed route has no router violation and one global routing edge
-over capacity. The setup slack at the fast corner is +188.8 ps. These are
-the flow's figures, and sign-off times the same layout again with its own
-extraction.
+The detailed route has no router violation and no global routing edge
+over capacity. These are the flow's figures, and sign-off times the same
+layout again with its own extraction, which read one ack input 4.2 ps
+worse at FF than the flow did (run r07).
+
+The last step is therefore an ECO on the routed database. Every end that
+meets hold at either corner by less than 10 ps gets a ``BUFx2`` on the
+input along its hold path that has the most setup slack, because the end
+itself may also lie on a long path from another input. Only the new cells
+are placed, and only their nets are routed again. On run r08 this was one
+buffer, on the ack input named above.
 
 11 Later revisions
 ==================
