@@ -21,6 +21,7 @@ r03  10 banks, 98,495 cells   route      -39.8  -7,707  +6.5   1         0    26
 r04  10 banks, 104,656 cells  route      +17.6  0       +0.2   1         0    27,872 (59%)
 r06  10 banks, 104,656 cells  route      +6.3   0       +11.6  0         0    28,096 (60%)
 r07  10 banks, 104,656 cells  route      +12.6  0       +0.4   0         0    28,120 (60%)
+r08  10 banks, 104,656 cells  eco        +12.6  0       +10.5  0         0    28,120 (60%)
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -41,3 +42,5 @@ flow runs that mended what it found.
 * r05_signoff.rst: the first whole sign-off run.
 * r06_signoff_fixes.rst: the reset buffer and hold margin after r05.
 * r07_reset_buffer.rst: the reset buffer held against timing repair.
+* r08_hold_eco.rst: the hold ECO on the routed database and the stated
+  feed points of the power grid.
