@@ -65,6 +65,7 @@ synth: $(SYNTH_NETLIST)
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 include tools/equiv.mk
 include checks/checks.mk
 include checks/scan.mk
@@ -90,9 +91,9 @@ early: $(EARLY_STAGE)
 
 # The whole sign-off run, then the project's own checks of what the
 # command does not measure.
-OWN_CHECKS := layout-check scan-sim clock-check route-check xcheck equiv-final
+OWN_CHECKS := layout-check scan-sim clock-check route-check xcheck equiv-final handoff-check
 
-signoff: $(SYNTH_NETLIST) final
+signoff: $(SYNTH_NETLIST) final handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
@@ -120,12 +121,12 @@ route-check-bad: final
 # ============================================================================
 .PHONY: all ci
 
-all: synth bench final
+all: synth bench final handoff
 
 # What .ci/run calls on every landing. Each step runs even when an earlier
 # one failed, and the last line counts them. The layout goes as far as the
 # flow reaches.
-CI_STEPS ?= test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv-final equiv-fault xcheck xcheck-fault
+CI_STEPS ?= test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv-final equiv-fault xcheck xcheck-fault handoff-check handoff-check-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -80,31 +80,60 @@ chains. In func mode the scan outputs carry no function.
 6 Hand-off views
 ================
 
-Each revision is to be handed off with the views below, built by the
-project's Makefile from its own checkout. The views that exist are
-produced from the final layout stage (``make final``, in
-``build/final``). The LEF, the Liberty models and the SPEF have no make
-target yet, so they are not delivered.
+Each revision is handed off as the views below. ``make handoff`` builds
+them into ``build/handoff`` from the last layout stage (``final``, or the
+stage that ``HANDOFF_STAGE`` names), and ``make handoff-check`` holds them
+to the netlist and the final layout. The views are listed below.
 
-==================  ===============================================================  =============
-View                Content                                                          Status
-==================  ===============================================================  =============
-GDS                 full layout with the kit's standard cells merged, and the SRAM   built
-                    macros as black boxes, because the kit has no layout for them
-netlist             Verilog after routing, scan stitched, without taps and fillers   built
-DEF                 the routed layout                                                built
-SDC                 one for each mode, func and shift                                committed
-LEF                 abstract with pins, M1 to M9 obstructions, supply pins on M9     not built
-Liberty             timing model for each corner: slow (SS, 0.63 V, 100 C), fast     not built
-                    (FF, 0.77 V, 25 C) and typical (TT, 0.70 V)
-SPEF                extracted parasitics of the routed block                         not built
-==================  ===============================================================  =============
+=========  ================================  ============================================================
+View       Files                             Content
+=========  ================================  ============================================================
+GDS        ``mca.gds``                       layout with the kit's standard cells merged and the SRAM
+                                             macros as black boxes, because the kit has no layout for them
+netlist    ``mca.v``                         Verilog after routing, scan stitched, without taps and fillers
+LEF        ``mca.lef``                       abstract of 269.136 by 181.44 um with 810 signal pins and
+                                             the ``VDD`` and ``VSS`` pins on M9
+Liberty    ``mca_SS.lib``, ``mca_TT.lib``,   timing model of the func mode at each corner
+           ``mca_FF.lib``
+SPEF       ``mca_SS.spef``, ``mca_TT.spef``, extracted parasitics of the routed block
+           ``mca_FF.spef``
+SDC        ``mca.sdc``                       func mode constraints in ps and fF, as written after the
+                                             committed constraints are read
+=========  ================================  ============================================================
 
-The Liberty models are to be written from an SDC without driving cells on
-the inputs, so that the chip's own drivers time the ports. The SRAM macros
-have typical timing views only, so every figure that rests on them is an
+The corners of the timing models are those of the kit's libraries, given
+below.
+
+======  =======  ===========  ============
+Corner  Voltage  Temperature  Library name
+======  =======  ===========  ============
+SS      0.63 V   100 C        ``mca_SS``
+TT      0.70 V   25 C         ``mca_TT``
+FF      0.77 V   0 C          ``mca_FF``
+======  =======  ===========  ============
+
+Each model is written in a session with only its own corner's libraries
+loaded, from constraints without driving cells on the inputs, so that the
+chip's own drivers time the ports. The setup and hold tables carry the
+block's derates (5%, and 10% on SRAM paths). The clock-to-output and clock
+insertion arcs carry none, so the chip derates the ``mca`` cell as any
+other. ``scan_en`` is held at 0, so the models hold no shift-mode timing,
+and the shift mode's constraints stand in ``constraints/``. The SRAM
+macros have typical views only, and every figure that rests on them is an
 estimate. The chip's GDS must merge in the SRAM layouts in place of the
 black boxes.
+
+ASAP7 has one set of extraction rules, so the three SPEF files carry the
+same RC. The SDC's port delays count from a register clock pin of the
+final netlist near the mean clock arrival at the slow corner, so it serves
+that netlist alone. The reasons for its exceptions stand in the committed
+constraints.
+
+The LEF blocks every layer in use over the whole die, so no chip wire
+crosses the block and its parasitics stay valid. A chip grid of M8 and M9
+stripes stops at the block's edge, so the M9 supply pins must be joined
+from above through V9 and the Pad layer, at the feed points of section 8.
+Its ``clk`` pin is written with USE SIGNAL.
 
 7 Abstract pins
 ===============

@@ -871,5 +871,8 @@ Target                   Check
                          the list of open sign-off items does not name
 ``make equiv``           the synthesized or routed netlist proven equal to the RTL, with
                          ``scan_en`` held at 0 and the scan outputs removed
+``make handoff-check``   the hand-off views against the netlist and the final layout: every
+                         port a pin in the LEF and in each Liberty model, the LEF's size
+                         the die's, each model at its own corner
 ``make model``           both protocol models, outside CI
 =======================  ===================================================================
