@@ -102,12 +102,13 @@ specification or the reason for none, and the test or run that covers it.
        the buffers below the tap and an ICGx1 come to 495 to 537 ps in RVT
        and 394 to 429 ps in LVT, against 380 ps.
      - high
-     - The clock tree and the clock gates are SLVT. As built, the tree
-       builder makes the whole tree from the southwest clock pin with SLVT
-       buffers, every clock gate is an SLVT ICGx3, and the SRAM clock pins
-       hang on the register tree through buffers of their own. No trunk
-       and no H-tree are built yet. The routed tree measures 299.8 ps of
-       insertion and 35.1 ps of skew at the slow corner.
+     - The clock tree and the clock gates are SLVT. A placed SLVT trunk
+       runs from the southwest clock pin to the middle of the bank array,
+       an SLVT H-tree feeds 16 register taps and four clock-gate taps, the
+       tree builder works below them, every clock gate is an SLVT ICGx3,
+       and the SRAM clock pins hang on the register tree through buffers
+       of their own. The routed tree of run r09 measures 337.9 ps of
+       insertion and 39.4 ps of skew at the slow corner.
      - ``make clock-check`` on the routed layout
    * - 10
      - A response written at edge 7 in the northeast bank must reach the

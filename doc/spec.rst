@@ -513,9 +513,9 @@ farthest from the root and set the insertion delay. Insertion delay must
 stay within 380 ps and skew within 60 ps at the slow corner, to match the
 ingress and egress neighbors.
 
-The planned tree had a placed trunk on M6 and M7 to the middle of the bank
-array and an H-tree from there to the tile and strip centers, with the
-tree builder working only below those taps. Its insertion to the northeast
+The tree has a placed trunk on M6 and M7 to the middle of the bank array
+and an H-tree from there to the bands of tiles and strips, with the tree
+builder working only below those taps. Its insertion to the northeast
 tile was estimated below from the kit's slow-corner tables for SLVT cells
 (``BUFx12f`` and ``ICGx1``).
 
@@ -535,39 +535,60 @@ The same tables give stage delays about 1.45 times longer in RVT and 1.17
 times in LVT, which puts the path at about 480 to 515 ps in RVT and 385 to
 415 ps in LVT. The clock tree and the clock gates are therefore SLVT.
 
-The tree is built as follows. The tree builder makes the whole tree of each
-clock from the clock pin, with SLVT buffers (``BUFx4f`` to ``BUFx16f``,
-root ``BUFx24``), clusters of at most 24 sinks and a skew bound of 30 ps.
-No tree net gets a wider routing rule, because the roots of the gated
-branches would take two tracks each in the south strip. Every clock gate
-is an SLVT ``ICGx3`` inside ``mca_clock_gate``. The SRAM clock pins are
-taken off the clock before the tree is built, so that the tree builder
-makes no separate macro tree. Each SRAM is then clocked from the net that
-feeds the leaf buffer of the nearest ungated register, through an SLVT
-``BUFx12f`` of its own, so its pins see the registers' latency. ``pclk``
-gets its own tree from the west edge.
+The tree is built as follows. The bank array, the middle between the two
+tile rows and four horizontal bands (south strip, south tiles, north
+tiles, north strip) are found from the SRAM positions. A root
+``BUFx24`` beside the clock pin drives a trunk of two more ``BUFx24``
+stages, about 112 um apart, up the west band and east along the gap
+between the tile rows to the middle of the array. From there an H-tree of
+``BUFx16f`` buffers splits into the four bands and each band into
+quarters, so that its 16 register taps lie at equal wire length and
+buffer count. Five tile columns do not split evenly in a binary tree, so
+the taps sit at the quarter points of each band, not at tile centers. The
+clock gates of each band take a tap of their own, two levels earlier,
+because a gated register also sits behind its gate and that gate's own
+tree. Each buffer is placed on the row site nearest its aim, so a tap
+over a macro moves into the channel beside it. The 37 trunk and H-tree
+buffers and the nets above the taps are held against repair, and those
+nets take double width and spacing on M4 to M7. The router puts 99% of
+their 1,415 um on M6 and M7, but nothing binds them to those layers.
 
-No placed trunk and no H-tree are built yet, which is an open deviation
-from the tree designed above. The tree builder's tree alone meets the
-insertion and skew limits, as the figures below show, but it is not yet
-the structure that this section designs.
+The tree builder then builds the trees below the taps, the gated branches
+and ``pclk`` from the clock ports, with SLVT buffers (``BUFx4f`` to
+``BUFx16f``), clusters of at most 24 sinks and a skew bound of 30 ps. It
+follows the held trunk and does not rebuild it. Given only the tap nets,
+it left the gated branches 80 to 130 ps behind the registers. No net
+below the taps gets a wider rule, because the roots of the 480 gated
+branches would take two tracks each in the south strip. The builder does
+not balance one tap against another, so a balancing step puts an SLVT
+``BUFx12f`` at the highest net whose whole branch arrives a stage early,
+counted at 24 ps a buffer, in three rounds (206 buffers on run r09).
+Every clock gate is an SLVT ``ICGx3`` inside ``mca_clock_gate``.
+
+The SRAM clock pins are taken off the clock before the tree is built, so
+that the tree builder makes no separate macro tree. Each SRAM is then
+clocked from the net that feeds the leaf buffer of the nearest ungated
+register, through an SLVT ``BUFx12f`` of its own, so its pins see the
+registers' latency. ``pclk`` gets its own tree from the west edge.
 
 The project's clock check (``make clock-check``) measures the routed tree
-with extracted parasitics at the slow corner. Its figures are given below.
+with extracted parasitics at the slow corner. Its figures on run r09 are
+given below.
 
 ==========================  ==========  ==========
 Figure                      Measured    Limit
 ==========================  ==========  ==========
-``clk`` insertion delay     299.8 ps    380 ps
-``clk`` skew                35.1 ps     60 ps
-``pclk`` insertion delay    150.4 ps    380 ps
-``pclk`` skew               5.7 ps      60 ps
-SLVT share of the cells     5.7%        28%
+``clk`` insertion delay     337.9 ps    380 ps
+``clk`` skew                39.4 ps     60 ps
+``pclk`` insertion delay    150.8 ps    380 ps
+``pclk`` skew               6.1 ps      60 ps
+SLVT share of the cells     5.6%        28%
 ==========================  ==========  ==========
 
 The latest ``clk`` sink is a mask SRAM clock pin in bank 2, and the
-earliest a tag-state flip-flop in bank 9. All 50 SRAM clock pins are on
-the register tree.
+earliest a lane input register of ack lane 14. A branch can still arrive
+up to one padding buffer early, which is most of the skew. All 50 SRAM
+clock pins are on the register tree.
 
 Port budgets count from the mean clock arrival at the registers. SLVT
 cells stay at 28% of the cells or less. The clock tree is their first

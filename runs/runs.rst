@@ -22,6 +22,7 @@ r04  10 banks, 104,656 cells  route      +17.6  0       +0.2   1         0    27
 r06  10 banks, 104,656 cells  route      +6.3   0       +11.6  0         0    28,096 (60%)
 r07  10 banks, 104,656 cells  route      +12.6  0       +0.4   0         0    28,120 (60%)
 r08  10 banks, 104,656 cells  eco        +12.6  0       +10.5  0         0    28,120 (60%)
+r09  10 banks, 104,656 cells  eco        +14.7  0       +10.2  0         0    28,121 (60%)
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -44,3 +45,4 @@ flow runs that mended what it found.
 * r07_reset_buffer.rst: the reset buffer held against timing repair.
 * r08_hold_eco.rst: the hold ECO on the routed database and the stated
   feed points of the power grid.
+* r09_clock_trunk.rst: the placed clock trunk and H-tree.
