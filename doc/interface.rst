@@ -239,6 +239,10 @@ already moved to its slot takes no more acks. A repeated ack of one
 destination is therefore always an operation of its own. Merging changes
 only the credit timing and the counting of section 7.
 
+The crossbar serves the lane slots of each bank in round-robin order.
+While an ack waits in its slot, the bank takes at most one ack from each
+other lane before it.
+
 4.4 Responses
 -------------
 
@@ -474,7 +478,8 @@ and ``TIMEOUT.enable`` is 1. When several banks offer a tag in one cycle,
 the lowest bank wins and the others offer theirs again at their next visit.
 With no other traffic to its bank, the log empty and no other bank
 offering a tag, an expired tag is logged no later than 272 cycles after its
-age first exceeds the limit.
+age first exceeds the limit. A tag granted in cycle h is therefore logged
+no later than cycle h + (``limit`` + 1) 2^(8 + ``tick_shift``) + 272.
 ``TIMEOUT.enable`` at 0 stops new entries and leaves a logged entry in
 place. The log
 holds tag and txn_id until software clears it, and the tag stays in its
@@ -703,6 +708,8 @@ request handshake in cycle h           ``grant_valid`` pulse in cycle h+2,
                                        exactly
 last ack at the pin in cycle 0         ``rsp_valid`` in cycle 8 without
                                        contention, never earlier
+last ack at the pin in cycle 0, with   ``rsp_valid`` no later than cycle
+n other lanes sending to its bank      8 + n + 1 (one forced scrub slot)
 empty-mask handshake in cycle h        ``rsp_valid`` in cycle h+8 without
                                        contention, never earlier
 ack at the pin in cycle 0              its credit pulse by cycle 4 without

@@ -95,7 +95,8 @@ A0     1     xbar    lane input register under the lane's pins, with the destina
 A1     2     xbar    parity finished, bank decode; a flagged ack is dropped and counted
                      here; any other ack enters its lane-bank slot when the lane buffer is
                      empty and the slot is free, else it merges or queues
-A2     3     xbar    per-bank round-robin pick into the crossbar output register
+A2     3     xbar    per-bank round-robin pick into the crossbar output register, so a
+                     waiting lane is passed by each other lane at most once
 B0     4     bank    mask SRAM and context SRAM addressed from the A2 register; a row of
                      16 tag states, clear vector and bypass selects registered
 B1     5     bank    tag state selected from the row, merge (SRAM data, M or W) and AND
@@ -822,8 +823,10 @@ Run                            Content
                                broadcasts and 8 or 16 port groups among them, every lane busy, tags
                                spread evenly over the banks; gives the throughput figures and the
                                activity for power
-``+test=latency``              single multicasts without contention and the directed ack cases of
-                               the interface's section 11; gives ``last_ack_latency_cycles``
+``+test=latency``              single multicasts without contention, the directed ack cases of
+                               the interface's section 11, and every bank and lane against two
+                               busy neighbor lanes for the round-robin bound; gives
+                               ``last_ack_latency_cycles``
 ``+test=core_reset``           core reset alone in mid-traffic, with completions outstanding and a
                                tag in the log; the neighbor models reset with it
 ``+test=apb_reset``            APB reset alone in mid-traffic and during a command
@@ -841,12 +844,14 @@ Run                            Content
 ``+test=models``               the directed cases taken from the model counterexamples and cover
                                points (Korhogo-MCA protocol models, section 7), with one free tag
                                left so that acks can follow the grant by one and two cycles
+``+test=fill``                 every tag in use, and a tag logged within the timeout bound of
+                               the interface's section 8 before and after the traffic
 =============================  =====================================================================
 
 The figures of the last runs are 1.599 acks per bank per cycle and 1.000
 requests per cycle in the workload run, and 8 cycles in the latency run.
 
-Each later revision runs the same eleven tests from its patched testbench. In
+Each later revision runs the same twelve tests from its patched testbench. In
 ``mca_eco1`` the ``+test=errors`` run adds RETRY acks and checks that their
 bits stay set. In ``mca_eco2`` the ``+test=one_bank`` run also exhausts the
 tags with bulk requests down to the reserve, checks that a bulk request

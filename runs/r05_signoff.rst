@@ -75,7 +75,9 @@ supplies fed over their 25 pin shapes on M9 and 2 mW for each SRAM.
   the log before the traffic (logged after 346 cycles) and passes with the
   other eleven runs. Why the tag was not logged after the traffic was not
   found, so the case stays open in signoff/pending as
-  timeout_log_after_traffic.
+  timeout_log_after_traffic. The cause was found after run r09: the probe
+  left the ack agent's automatic acks on, so the tag completed and was
+  freed. The fill run now checks the log after the traffic with them off.
 
 4 Re-run on r06
 ===============

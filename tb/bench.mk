@@ -60,4 +60,50 @@ bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_TESTS)))
 	if [ $$failed -ne 0 ]; then echo "bench: $$failed of $(words $(BENCH_TESTS)) runs failed"; exit 1; fi; \
 	echo "bench: all $(words $(BENCH_TESTS)) runs pass"
 
+# ----------------------------------------------------------------------------
+# Spoiled inputs
+# ----------------------------------------------------------------------------
+# Each case spoils one file of a copy, and the run that holds the check must
+# then fail with that check's own message. bench-fault passes only when both
+# runs do.
+FAULT_DIR := $(BENCH_DIR)/fault
+
+$(FAULT_DIR)/rr/mca_ack_column.sv: rtl/mca_ack_column.sv tests/cases/bench_rr_pointer_drop.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/bench_rr_pointer_drop.sed $< > $@
+	@if cmp -s $< $@; then echo "bench-fault: the round-robin case changed nothing"; exit 1; fi
+
+$(FAULT_DIR)/log/mca_tb.sv: tb/mca_tb.sv tests/cases/bench_log_auto_ack.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/bench_log_auto_ack.sed $< > $@
+	@if cmp -s $< $@; then echo "bench-fault: the log case changed nothing"; exit 1; fi
+
+FAULT_RR_RTL   = $(patsubst rtl/mca_ack_column.sv,$(FAULT_DIR)/rr/mca_ack_column.sv,$(BENCH_RTL))
+FAULT_LOG_TB   = $(patsubst tb/mca_tb.sv,$(FAULT_DIR)/log/mca_tb.sv,$(BENCH_FILES))
+
+$(FAULT_DIR)/rr/mca_tb: $(FAULT_DIR)/rr/mca_ack_column.sv $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CELLS)
+	$(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --top-module mca_tb -Mdir $(FAULT_DIR)/rr/obj -o $(abspath $@) \
+	  $(BENCH_CELLS) $(BENCH_MODELS) $(FAULT_RR_RTL) $(BENCH_FILES) > $(FAULT_DIR)/rr/build.log 2>&1 \
+	  || { tail -30 $(FAULT_DIR)/rr/build.log; exit 1; }
+
+$(FAULT_DIR)/log/mca_tb: $(FAULT_DIR)/log/mca_tb.sv $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CELLS)
+	$(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --top-module mca_tb -Mdir $(FAULT_DIR)/log/obj -o $(abspath $@) \
+	  $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) $(FAULT_LOG_TB) > $(FAULT_DIR)/log/build.log 2>&1 \
+	  || { tail -30 $(FAULT_DIR)/log/build.log; exit 1; }
+
+.PHONY: bench-fault
+bench-fault: $(FAULT_DIR)/rr/mca_tb $(FAULT_DIR)/log/mca_tb
+	@$(FAULT_DIR)/rr/mca_tb +test=latency +period_ns=0.8 > $(FAULT_DIR)/rr/latency.log 2>&1 || true
+	@$(FAULT_DIR)/log/mca_tb +test=fill +period_ns=0.8 > $(FAULT_DIR)/log/fill.log 2>&1 || true
+	@failed=0; \
+	if grep -q 'round robin: bank .* answered' $(FAULT_DIR)/rr/latency.log; then \
+	  echo "bench-fault: latency fails on the starved lane, as it must"; \
+	else echo "bench-fault: latency did not report the starved lane (see $(FAULT_DIR)/rr/latency.log)"; failed=1; fi; \
+	if grep -q 'after the traffic: tag was never logged' $(FAULT_DIR)/log/fill.log; then \
+	  echo "bench-fault: fill fails on the unlogged tag, as it must"; \
+	else echo "bench-fault: fill did not report the unlogged tag (see $(FAULT_DIR)/log/fill.log)"; failed=1; fi; \
+	exit $$failed
+
 FORCE:

@@ -483,6 +483,110 @@ module mca_tb;
   endtask
 
   // ==========================================================================
+  // Crossbar round robin against two busy lanes
+  // ==========================================================================
+  // Lanes L-1 and L+1 keep one bank busy with repeated acks of an anchor tag
+  // while lane L sends the last ack of a probe tag. The per-bank round-robin
+  // pick (Korhogo-MCA specification, section 3.2) serves lane L after at most
+  // one pick of each busy lane, and a forced scrub slot can take one more
+  // cycle, so the probe's response rises no later than 8 + 2 + 1 cycles after
+  // its ack. A pick that drops lane L from its pointer starves it instead,
+  // for as long as the two busy lanes take turns.
+  localparam int RR_STREAM = 16;
+  localparam int RR_BOUND  = 11;
+
+  // queued acks all sent, then time for them to pass the bank
+  task automatic rr_settle(int quiet, string what);
+    longint deadline;
+    deadline = cycle + 400;
+    while (!u_ack.queues_empty() && cycle < deadline) @(posedge clk);
+    if (!u_ack.queues_empty()) model.fail($sformatf("%s: acks still queued", what));
+    wait_cycles(quiet);
+  endtask
+
+  task automatic round_robin_bound();
+    int          anchor[MAX_BANKS];
+    int          next_lane[MAX_BANKS];
+    logic [63:0] anchor_mask;
+    logic [63:0] probe_mask;
+    int          tag;
+    int          bank;
+    int          lane;
+    int          tries;
+    int          cases;
+    int          worst;
+    bit          left;
+    logic [17:0] txn;
+    longint      when;
+    longint      seen;
+
+    // The anchor holds destination 3 back, so that it never completes here.
+    anchor_mask = 64'h1 << 3;
+    probe_mask  = '0;
+    for (int l = 0; l < ACK_LANES; l++) begin
+      anchor_mask |= 64'h1 << (4 * l + 2);
+      probe_mask  |= 64'h1 << (4 * l + 1);
+    end
+
+    // one anchor tag in every bank
+    for (int b = 0; b < MAX_BANKS; b++) begin
+      anchor[b]    = -1;
+      next_lane[b] = 1;
+    end
+    tries = 0;
+    do begin
+      one_tag(5'd9, anchor_mask, tag, txn);
+      if (anchor[tag >> 8] < 0) anchor[tag >> 8] = tag;
+      left = 1'b0;
+      for (int b = 0; b < model.num_banks; b++) if (anchor[b] < 0) left = 1'b1;
+      tries++;
+    end while (left && tries < 4 * model.num_banks);
+    if (left) model.fail("round robin: no anchor tag in some bank");
+
+    // lanes 1 to 14 of every bank, one probe tag each
+    cases = 0;
+    worst = 0;
+    tries = 0;
+    while (!left && cases < 14 * model.num_banks && tries < 20 * model.num_banks) begin
+      tries++;
+      one_tag(5'd1, probe_mask, tag, txn);
+      bank = tag >> 8;
+      lane = next_lane[bank];
+
+      // A probe granted in a finished bank stays in use until the end.
+      if (lane <= 14) begin
+        next_lane[bank]++;
+        cases++;
+
+        // every bit of the probe but its lane's
+        for (int l = 0; l < ACK_LANES; l++)
+          if (l != lane) u_ack.push_ack(tag, 4 * l + 1, ACK_OK, cycle + 2);
+        rr_settle(24, "round robin probe set-up");
+
+        // two busy lanes, then the probe's last ack
+        when = cycle + 4;
+        for (int k = 0; k < RR_STREAM; k++) begin
+          u_ack.push_ack(anchor[bank], 4 * (lane - 1) + 2, ACK_OK, when);
+          u_ack.push_ack(anchor[bank], 4 * (lane + 1) + 2, ACK_OK, when);
+        end
+        ack_at(tag, 4 * lane + 1, ACK_OK, when + 8);
+        wait_response(txn, seen);
+        if (seen - (when + 8) > worst) worst = int'(seen - (when + 8));
+        if (seen - (when + 8) > RR_BOUND)
+          model.fail($sformatf("round robin: bank %0d lane %0d answered %0d cycles after its ack, beside lanes %0d and %0d",
+                               bank, lane, seen - (when + 8), lane - 1, lane + 1));
+        rr_settle(24, "round robin streams");
+      end
+    end
+    if (cases != 14 * model.num_banks)
+      model.fail($sformatf("round robin: %0d of %0d lane and bank cases run", cases, 14 * model.num_banks));
+    $display("latency: round robin, %0d cases, response at most %0d cycles after the ack", cases, worst);
+
+    free_all_tags();
+    wait_until_idle(4000, "round robin");
+  endtask
+
+  // ==========================================================================
   // Test: latency
   // ==========================================================================
   task automatic expect_latency(logic [17:0] txn, longint last_ack, int cycles, string what);
@@ -543,6 +647,8 @@ module mca_tb;
     wait_grant(txn, tag);
     expect_latency(txn, u_req.last_handshake, 8, "empty mask");
     wait_cycles(20);
+
+    round_robin_bound();
 
     finish_checks("latency");
     $display("FIGURE last_ack_latency_cycles %0d", first_latency);
@@ -1485,10 +1591,10 @@ module mca_tb;
     u_ack.push_raw(1, tag[11:0], 6'd5, ACK_OK, 1'b1, 0);
     u_ack.push_raw(3, tag[11:0], 6'd60, ACK_ERROR, 1'b0, 0);
     if (model.num_banks < MAX_BANKS) u_ack.push_raw(15, {4'hF, tag[7:0]}, 6'd60, ACK_OK, 1'b0, 0);
-    limit = cycle;
-    wait_log(4000, seen, found);
-    if (!found) model.fail("core reset: tag was never logged");
-    $display("fill: tag 0x%03h logged %0d cycles after its grant", tag, seen - limit);
+    limit = u_req.last_handshake;
+    wait_log(limit + 2 * 256 + 272 + 40 * clk_per_pclk - cycle, seen, found);
+    if (!found) model.fail("core reset: tag was not logged within the bound");
+    $display("fill: tag 0x%03h logged %0d cycles after its handshake", tag, seen - limit);
     u_apb.expect_read(REG_LOG_TAG, {1'b1, 19'h0, 12'(tag)}, "log before the core reset");
     check_counters("before the long core reset");
 
@@ -1517,6 +1623,45 @@ module mca_tb;
     u_apb.write(REG_TIMEOUT, TIMEOUT_DEFAULT);
     check_counters("after the long core reset");
     check_free_tags("after the long core reset");
+  endtask
+
+  // A tag left in use after the traffic is logged within the bound of the
+  // Korhogo-MCA interface, section 8, as at the start of the run. The drain
+  // before it turns automatic acks on, and they would complete the tag, so
+  // they are turned off here.
+  task automatic log_after_traffic();
+    int          tag;
+    logic [17:0] txn;
+    longint      handshake, seen, bound;
+    bit          found;
+
+    u_ack.auto_ack = 1'b0;
+    u_apb.write(REG_TIMEOUT, 32'h8000_0100);
+    wait_pclk(20);
+    one_tag(5'd22, (64'h1 << 6) | (64'h1 << 61), tag, txn);
+    handshake = u_req.last_handshake;
+
+    // two ticks to pass the limit, 272 cycles to the log, one snapshot
+    bound = 2 * 256 + 272 + 40 * clk_per_pclk;
+    wait_log(bound + 200, seen, found);
+    if (!found)
+      model.fail("after the traffic: tag was never logged");
+    else if (seen > handshake + bound)
+      model.fail($sformatf("after the traffic: tag logged %0d cycles after its handshake, bound %0d",
+                           seen - handshake, bound));
+    else
+      $display("fill: tag 0x%03h logged %0d cycles after its handshake, after the traffic", tag, seen - handshake);
+    u_apb.expect_read(REG_LOG_TAG, {1'b1, 19'h0, 12'(tag)}, "log after the traffic");
+    u_apb.expect_read(REG_LOG_TXN, 32'(txn), "log txn after the traffic");
+
+    // retire, clear, then late acks free it without a response
+    model.note_retire(tag, txn);
+    command(retire_word(tag, txn), "retire after the traffic");
+    clear_log();
+    u_apb.write(REG_TIMEOUT, TIMEOUT_DEFAULT);
+    u_ack.push_ack(tag, 6, ACK_OK, 0);
+    u_ack.push_ack(tag, 61, ACK_OK, 0);
+    wait_acks_sent(2000, "late acks after the traffic");
   endtask
 
   task automatic test_fill();
@@ -1583,6 +1728,7 @@ module mca_tb;
     if (model.live_tags != 0) model.fail($sformatf("fill: %0d tags still in use", model.live_tags));
     wait_cycles(100);
     stale_everywhere();
+    log_after_traffic();
     finish_checks("fill");
     $display("fill: %0d responses, %0d OK, %0d ERROR", model.responses, model.rsp_by_status[RSP_OK],
              model.rsp_by_status[RSP_ERROR]);
@@ -1597,7 +1743,7 @@ module mca_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload":          begin watchdog = 60000;  test_workload();          end
-      "latency":           begin watchdog = 20000;  test_latency();           end
+      "latency":           begin watchdog = 40000;  test_latency();           end
       "core_reset":        begin watchdog = 60000;  test_core_reset();        end
       "apb_reset":         begin watchdog = 60000;  test_apb_reset();         end
       "reset_first_cycle": begin watchdog = 40000;  test_reset_first_cycle(); end
