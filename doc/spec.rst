@@ -457,23 +457,34 @@ The north edge carries 384 pins, the south edge 307 and the west edge
 
 The grid uses M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8
 and M9. The block's supply pins are its M9 stripes. The layers are listed
-below as the power grid script builds them.
+below as the power grid script builds them. The pitch is that of one VDD
+and VSS pair.
 
 =====  =========  ==========  ===========  ==========================================
 Layer  Direction  Width (um)  Pitch (um)   Use
 =====  =========  ==========  ===========  ==========================================
 M1     H          0.018       0.54         rails on the cell rows
 M2     H          0.018       0.54         rails on the cell rows
-M5     V          0.12        5.4          straps
+M5     V          0.12        2.7          straps
 M6     H          0.288       5.4          straps
 M7     V          0.544       21.6         sparse straps joining M6 to M8
-M8     H          1.6         10.8         mesh
-M9     V          1.6         10.8         mesh and block supply pins
+M8     H          0.48        1.04         mesh, 46% of the layer for each net
+M9     V          2.0         6.0          mesh and block supply pins
 =====  =========  ==========  ===========  ==========================================
 
-The M7 straps are kept sparse because M7 carries the north-south buses.
-Over each macro an M5 grid at 2.88 um pitch drops onto the macro's M4
-supply pins and joins the M6 straps.
+The grid is fed at 12 points per net, so most of the drop lies in M8 and
+M9 spreading the current from each point. Neither carries signals. M9
+keeps to stripes of 2 um, the widest that the kit's rules allow. Stripes
+under 0.5 um need only 0.04 um of spacing, so narrow M8 stripes give each
+net a larger share of the layer than wide ones. The M7 straps are kept
+sparse because M7 carries the north-south buses. The M5 straps are 2.7 um
+apart because the rails are thin, and row ends beside the SRAM halos would
+otherwise lie up to 5 um from a strap.
+
+A mask SRAM draws about 12 mA, several times the current of the cells on
+the same area. Each macro therefore has its own straps (M5 at 1.44 um,
+M6 at 2.7 um and M7 at 4.32 um pitch) that drop onto its M4 supply pins
+and take its current straight up to M8.
 
 Static IR drop must stay within 3% on each rail. The sign-off analysis
 takes the typical corner's 0.7 V, so the limit is 21 mV. The 30 macros
@@ -485,10 +496,12 @@ that each net has 12 feed points. Each point is moved sideways onto the
 nearest M9 stripe of its net. flow/bumps.py computes them from the routed
 DEF, and the sign-off configuration lists them.
 
-With these feed points the grid above drops 9.79% on VDD and 7.67% on VSS
-(run r08), against 2.76% and 2.42% when each net was fed along all its M9
-pins (run r05). The drop is therefore open. The worst points are the mask
-SRAMs of the west column, which lie farthest from a VDD feed point.
+With these feed points the first grid, with M8 and M9 stripes of 1.6 um
+at 10.8 um and the SRAMs fed only through the core M6 straps, dropped
+9.79% on VDD and 7.67% on VSS (run r08), against 2.76% and 2.42% when each
+net was fed along all its M9 pins (run r05). The worst points were the
+mask SRAMs of the west column, which lie farthest from a VDD feed point.
+The grid above was built to fix that.
 
 8 Clocks and resets
 ===================

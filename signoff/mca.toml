@@ -96,27 +96,27 @@ workload = "test=workload"
 # over the core with VDD and VSS alternating, each on the nearest M9 stripe
 # of its net (Korhogo-MCA specification, section 7). Written by
 # flow/bumps.py from the routed DEF.
-sources.VDD = [["M9", 28.960, 24.300],
-               ["M9", 28.960, 112.860],
-               ["M9", 72.160, 68.580],
-               ["M9", 72.160, 157.140],
-               ["M9", 115.360, 24.300],
-               ["M9", 115.360, 112.860],
-               ["M9", 158.560, 68.580],
-               ["M9", 158.560, 157.140],
-               ["M9", 201.760, 24.300],
-               ["M9", 201.760, 112.860],
-               ["M9", 244.960, 68.580],
-               ["M9", 244.960, 157.140]]
-sources.VSS = [["M9", 25.760, 68.580],
-               ["M9", 25.760, 157.140],
-               ["M9", 68.960, 24.300],
-               ["M9", 68.960, 112.860],
-               ["M9", 112.160, 68.580],
-               ["M9", 112.160, 157.140],
-               ["M9", 155.360, 24.300],
-               ["M9", 155.360, 112.860],
-               ["M9", 198.560, 68.580],
-               ["M9", 198.560, 157.140],
-               ["M9", 241.760, 24.300],
-               ["M9", 241.760, 112.860]]
+sources.VDD = [["M9", 24.160, 24.300],
+               ["M9", 24.160, 112.860],
+               ["M9", 66.160, 68.580],
+               ["M9", 66.160, 157.140],
+               ["M9", 114.160, 24.300],
+               ["M9", 114.160, 112.860],
+               ["M9", 156.160, 68.580],
+               ["M9", 156.160, 157.140],
+               ["M9", 198.160, 24.300],
+               ["M9", 198.160, 112.860],
+               ["M9", 246.160, 68.580],
+               ["M9", 246.160, 157.140]]
+sources.VSS = [["M9", 27.160, 68.580],
+               ["M9", 27.160, 157.140],
+               ["M9", 69.160, 24.300],
+               ["M9", 69.160, 112.860],
+               ["M9", 111.160, 68.580],
+               ["M9", 111.160, 157.140],
+               ["M9", 159.160, 24.300],
+               ["M9", 159.160, 112.860],
+               ["M9", 201.160, 68.580],
+               ["M9", 201.160, 157.140],
+               ["M9", 243.160, 24.300],
+               ["M9", 243.160, 112.860]]
