@@ -93,8 +93,10 @@ early: $(EARLY_STAGE)
 # command does not measure.
 OWN_CHECKS := layout-check scan-sim clock-check route-check xcheck equiv-final handoff-check
 
+SIGNOFF_FLAGS ?=
+
 signoff: $(SYNTH_NETLIST) final handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
 # ============================================================================
