@@ -164,8 +164,9 @@ the chip's bumps or upper grid connect at those points.
 
 The block is to be signed off for a static IR drop of 3% on each rail from
 those points inward, with 2 mW drawn by each of its 30 SRAM macros. The
-sign-off analysis feeds each net at these points only, and the block does
-not meet the 3% yet (Korhogo-MCA specification, section 7). The drops of the
+sign-off analysis feeds each net at these points only and counts each
+macro at its own power plus 2 mW (Korhogo-MCA specification, section 7).
+The drops of the
 levels add, so the chip's share from its bumps to the feed points comes on
 top of the block's 3%. The chip's IR budget must be shared out between
 the levels with the block's 3% as one part.

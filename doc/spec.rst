@@ -456,52 +456,74 @@ The north edge carries 384 pins, the south edge 307 and the west edge
 ============
 
 The grid uses M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8
-and M9. The block's supply pins are its M9 stripes. The layers are listed
-below as the power grid script builds them. The pitch is that of one VDD
-and VSS pair.
+and M9. The block's supply pins are its M9 stripes. The core layers are
+listed below as the power grid script builds them.
 
-=====  =========  ==========  ===========  ==========================================
-Layer  Direction  Width (um)  Pitch (um)   Use
-=====  =========  ==========  ===========  ==========================================
-M1     H          0.018       0.54         rails on the cell rows
-M2     H          0.018       0.54         rails on the cell rows
-M5     V          0.12        2.7          straps
-M6     H          0.288       5.4          straps
-M7     V          0.544       21.6         sparse straps joining M6 to M8
-M8     H          0.48        1.04         mesh, 46% of the layer for each net
-M9     V          2.0         6.0          mesh and block supply pins
-=====  =========  ==========  ===========  ==========================================
+=====  =========  ==========  ==========  ================================================
+Layer  Direction  Width (um)  Pitch (um)  Use
+=====  =========  ==========  ==========  ================================================
+M1     H          0.018       0.54        rails on the cell rows
+M2     H          0.018       0.54        rails on the cell rows
+M5     V          0.12        2.7         straps
+M6     H          0.288       5.4         straps
+M7     V          0.544       21.6        sparse straps joining M6 to M8
+M8     H          0.48        1.04        mesh, stripes 0.04 um apart
+M9     V          2.0         6.0         mesh, block supply pins and bump contacts
+=====  =========  ==========  ==========  ================================================
 
-The grid is fed at 12 points per net, so most of the drop lies in M8 and
-M9 spreading the current from each point. Neither carries signals. M9
-keeps to stripes of 2 um, the widest that the kit's rules allow. Stripes
-under 0.5 um need only 0.04 um of spacing, so narrow M8 stripes give each
-net a larger share of the layer than wide ones. The M7 straps are kept
-sparse because M7 carries the north-south buses. The M5 straps are 2.7 um
-apart because the rails are thin, and row ends beside the SRAM halos would
-otherwise lie up to 5 um from a strap.
+Each SRAM has a grid of its own over the macro, listed below, which takes
+the macro's current from its M4 supply bars straight up to M8. The first
+M5 strap sits clear of the pin edge whichever way the macro faces.
 
-A mask SRAM draws about 12 mA, several times the current of the cells on
-the same area. Each macro therefore has its own straps (M5 at 1.44 um,
-M6 at 2.7 um and M7 at 4.32 um pitch) that drop onto its M4 supply pins
-and take its current straight up to M8.
+=====  =========  ==========  ==========  ================================================
+Layer  Direction  Width (um)  Pitch (um)  Use
+=====  =========  ==========  ==========  ================================================
+M5     V          0.12        1.44        straps on the M4 supply bars
+M6     H          0.288       2.7         straps
+M7     V          0.544       4.32        straps joining M6 to M8
+=====  =========  ==========  ==========  ================================================
+
+The grid is fed at stated bump positions, the crossings of a 6 by 4 grid
+over the core, at x = (k + 0.5) W/6 and y = (m + 0.5) H/4, with VDD and VSS
+alternating like a checkerboard, so that each net has 12 feed points. Each
+point is moved sideways onto the centre of the nearest M9 stripe of its
+net, which is at most 3 um from its stated position. flow/bumps.py
+computes them from the routed DEF, and the sign-off configuration lists
+them.
 
 Static IR drop must stay within 3% on each rail. The sign-off analysis
-takes the typical corner's 0.7 V, so the limit is 21 mV. The 30 macros
-draw 2 mW each, 60 mW in all, and the standard cells draw what the
-workload run gives. The grid is fed at stated bump positions, the
-crossings of a 6 by 4 grid over the core, at x = (k + 0.5) W/6 and
-y = (m + 0.5) H/4, with VDD and VSS alternating like a checkerboard, so
-that each net has 12 feed points. Each point is moved sideways onto the
-nearest M9 stripe of its net. flow/bumps.py computes them from the routed
-DEF, and the sign-off configuration lists them.
+runs at the typical corner's 0.7 V, where 3% is 21 mV. It counts each
+macro at its Liberty power plus 2 mW, so a mask SRAM draws 8.9 mW
+(12.7 mA) and a context SRAM 5.5 mW, and the macros take 233 mW of the
+282 mW in all. Each net then carries 0.40 A through its 12 bumps, about
+34 mA each.
 
-With these feed points the first grid, with M8 and M9 stripes of 1.6 um
-at 10.8 um and the SRAMs fed only through the core M6 straps, dropped
-9.79% on VDD and 7.67% on VSS (run r08), against 2.76% and 2.42% when each
-net was fed along all its M9 pins (run r05). The worst points were the
-mask SRAMs of the west column, which lie farthest from a VDD feed point.
-The grid above was built to fix that.
+Most of the drop lies in M8 and M9, which spread each bump's current over
+its share of the core. M8 and M9 carry no signals, so they are made as
+dense as the kit's rules allow. M9 stripes are 2 um wide, the widest that
+the rules allow, and that width is also the side of the square bump
+contact. M8 stripes under 0.5 um need only 0.04 um spacing, where stripes
+of 1 um or more need 1 um, so narrow stripes give each net 46% of the
+layer instead of 33%. M7 stays sparse because it carries the north-south
+buses, and the macros reach M8 through their own M7 straps. The M5 straps
+are 2.7 um apart because the rails are thin and the row ends beside the
+SRAM halos would otherwise lie up to 5 um from a strap.
+
+The whole sign-off run on the routed layout of run r10 gave the figures
+below.
+
+======  ==========  ========  ========  ==========================================
+Net     Drop (mV)   Drop      Limit     Worst point
+======  ==========  ========  ========  ==========================================
+VDD     17.9        2.56%     3%        SRAM clock buffer, (228.9, 121.2)
+VSS     16.6        2.38%     3%        clock tap of the north tiles, (178.8, 122.6)
+======  ==========  ========  ========  ==========================================
+
+The first grid, with M8 and M9 stripes of 1.6 um at 10.8 um and the
+SRAMs fed only through the core M6 straps, dropped 9.79% on VDD and 7.67%
+on VSS at the same feed points (run r08). About 47 mV of its 68.5 mV lay
+in the spread from the feed points, and most of the rest at the mask
+SRAMs, whose current ran along the M6 straps to the next M7 strap.
 
 8 Clocks and resets
 ===================
@@ -703,17 +725,17 @@ The routed layout of the 10-bank netlist gives the slacks below, from the
 flow's timing analysis after each step with the design's constraints (5%
 OCV, 10% on the macros, uncertainty included). Figures that rest on the
 SRAM timing views are estimates, because those views are typical only.
-They come from run r08.
+They come from run r10.
 
 ==============================  ==============  ==============  =========  =========
 Step                            Setup WNS (SS)  Setup TNS (SS)  Hold (SS)  Hold (FF)
 ==============================  ==============  ==============  =========  =========
-clock tree built                -71.3 ps        -751.6 ps       -45.1 ps   -40.4 ps
-after repair at the tree        +1.5 ps         0               +18.3 ps   -0.2 ps
-global route                    -61.3 ps        -390.0 ps       +9.7 ps    -9.6 ps
-after repair at global route    +7.8 ps         0               +21.2 ps   +3.3 ps
-detailed route                  +12.6 ps        0               +15.8 ps   +0.4 ps
-hold ECO on the routed design   +12.6 ps        0               +35.1 ps   +10.5 ps
+clock tree built                -66.0 ps        -642.2 ps       -48.0 ps   -38.9 ps
+after repair at the tree        +0.6 ps         0               +19.6 ps   +1.3 ps
+global route                    -31.2 ps        -129.4 ps       +12.7 ps   -3.3 ps
+after repair at global route    -2.2 ps         -3.0 ps         +26.1 ps   +2.0 ps
+detailed route                  +1.1 ps         0               +27.1 ps   +3.3 ps
+hold ECO on the routed design   +1.1 ps         0               +41.9 ps   +12.5 ps
 ==============================  ==============  ==============  =========  =========
 
 The detailed route has no router violation and no global routing edge
@@ -726,7 +748,7 @@ meets hold at either corner by less than 10 ps gets a ``BUFx2`` on the
 input along its hold path that has the most setup slack, because the end
 itself may also lie on a long path from another input. Only the new cells
 are placed, and only their nets are routed again. On run r08 this was one
-buffer, on the ack input named above.
+buffer, on the ack input named above, and on run r10 one buffer again.
 
 11 Later revisions
 ==================

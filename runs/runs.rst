@@ -23,6 +23,7 @@ r06  10 banks, 104,656 cells  route      +6.3   0       +11.6  0         0    28
 r07  10 banks, 104,656 cells  route      +12.6  0       +0.4   0         0    28,120 (60%)
 r08  10 banks, 104,656 cells  eco        +12.6  0       +10.5  0         0    28,120 (60%)
 r09  10 banks, 104,656 cells  eco        +14.7  0       +10.2  0         0    28,121 (60%)
+r10  10 banks, 104,656 cells  eco        +1.1   0       +12.5  0         0    28,358 (60%)
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -46,3 +47,5 @@ flow runs that mended what it found.
 * r08_hold_eco.rst: the hold ECO on the routed database and the stated
   feed points of the power grid.
 * r09_clock_trunk.rst: the placed clock trunk and H-tree.
+* r10_signoff.rst: the power grid for the stated feed points and the
+  whole sign-off run, recorded in signoff.csv.
