@@ -368,8 +368,8 @@ frozen with this netlist, and the outline is fixed at these figures: the
 floorplan script now sets the core to 264.816 by 177.120 um and still
 reports the outline that 56% would give, so a drift of the netlist shows.
 The die area is 48,832 um^2. Placement and repair raise the utilization to
-59% at the routed stage. Later RTL changes need a reason from a report, a
-review or a failing test.
+60% at the routed stage (run r10). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 6.2 Regions
 -----------
