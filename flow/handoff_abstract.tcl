@@ -26,7 +26,7 @@ write_abstract_lef -bloat_occupied_layers $dir/mca.lef
 # port budgets counted from the registers' mean clock arrival at the slow
 # corner, which needs that corner's parasitics. The file merges the sourced
 # constraints and names the reference pin itself, so it stands without the
-# sign-off helper.
+# sign-off command's SDC procedures.
 read_spef $dir/mca_SS.spef
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/mca_func.sdc
