@@ -92,3 +92,8 @@ min = 1.0
 [[goal]]
 figure = "bench_last_ack_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 56% utilization at 1.5:1, die 269.136 x 181.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 48833
