@@ -490,7 +490,15 @@ module mca_alloc
   // bank's allocation room falls only in the cycle after a reservation, a
   // reservation after spare_room leaves allocation room, and an advertisement
   // changes within three cycles of a take.
+  //
+  // A bank's advertisement of the cycle after its take may still name the
+  // taken tag, because its encoder does not mask it. That advertisement
+  // reaches the choice two edges after the take, so no bank may be chosen
+  // then.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank_rules
+    assert property (@(posedge clk) disable iff (alloc_reset)
+      alloc_select[b] |-> !$past(take[b], 2))
+      else $error("alloc: bank %0d chosen on the advertisement after its take", b);
     assert property (@(posedge clk) disable iff (alloc_reset)
       (bank_has_free[b] && !take[b]) |=> free_valid[b])
       else $error("alloc: bank %0d does not advertise a free tag", b);

@@ -25,9 +25,8 @@ module mca_bank_free
   // Taken index
   // ---------------------------------------------------------------------------
   // The allocator registers the advertisement before its choice, so a take
-  // names the index advertised two cycles before it. Until the state array
-  // shows that tag allocated, one edge later, it is masked here. The index
-  // is also kept decoded as a row and a column of sixteen each.
+  // names the index advertised two cycles before it. The index is also kept
+  // decoded as a row and a column of sixteen each for the state update.
   logic [INDEX_BITS-1:0] advertised;
   logic [15:0]           advertised_row;
   logic [15:0]           taken_above;
@@ -50,15 +49,9 @@ module mca_bank_free
     end
   end
 
-  // Every group is encoded as if nothing were taken, and the taken group once
-  // more without the taken tag. The take, which comes late from the
-  // allocator, then only chooses between finished results.
+  // Every group is encoded from the live free flags
   logic [GROUPS-1:0]                 group_live_all;
   logic [GROUPS-1:0][GROUP_BITS-1:0] group_first_all;
-  logic [GROUP_SIZE-1:0]             row_tags;
-  logic [GROUP_SIZE-1:0]             row_left;
-  logic                              row_left_live;
-  logic [GROUP_BITS-1:0]             row_left_first;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -66,17 +59,6 @@ module mca_bank_free
       group_first_all[g] = first_set(free_tags[g*GROUP_SIZE +: GROUP_SIZE]);
     end
   end
-
-  always_comb begin
-    row_tags = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      row_tags = row_tags | (free_tags[g*GROUP_SIZE +: GROUP_SIZE] & {GROUP_SIZE{taken_row[g]}});
-    end
-  end
-
-  assign row_left       = row_tags & ~taken_column;
-  assign row_left_live  = |row_left;
-  assign row_left_first = first_set(row_left);
 
   function automatic logic [GROUP_BITS-1:0] first_set(logic [GROUP_SIZE-1:0] tags);
     logic [GROUP_BITS-1:0] first;
@@ -102,9 +84,9 @@ module mca_bank_free
 
   assign pick_kept = round_robin(group_live_all, above_last);
 
-  // After a take the search starts above the taken group, so the taken
-  // group's own remaining tags, known late, matter only when no other group
-  // holds a free tag: they come last in the select.
+  // After a take the search starts above the taken group. The taken group
+  // comes last, and whether it still holds a free tag is seen one edge later
+  // in the live flags.
   logic [GROUPS-1:0] live_above;
   logic [GROUPS-1:0] live_below;
 
@@ -117,7 +99,7 @@ module mca_bank_free
     end else if (|live_below) begin
       pick_after_take = lowest_one(live_below);
     end else begin
-      pick_after_take = taken_row & {GROUPS{row_left_live}};
+      pick_after_take = taken_row;
     end
   end
 
@@ -144,13 +126,14 @@ module mca_bank_free
   // Stage 2: first free tag of the chosen group
   // ---------------------------------------------------------------------------
   // The group is chosen one cycle ahead but its tags are read live, so a take
-  // moves the advertisement at the next edge. A group emptied by that take
-  // shows no free tag for one cycle.
+  // moves the advertisement one edge after the state array shows the tag
+  // allocated. The advertisement made in the cycle after a take may still
+  // name the taken tag. The allocator never chooses it, because a bank is
+  // skipped for three edges after each reservation, and mca_alloc asserts
+  // that rule.
   logic [GROUP_BITS-1:0] pick_group;
   logic [GROUP_BITS-1:0] first_tag;
   logic                  pick_live;
-  logic                  pick_taken;
-  logic                  take_hit;
 
   always_comb begin
     pick_group = '0;
@@ -161,18 +144,15 @@ module mca_bank_free
     end
   end
 
-  // The take changes the result only when the chosen group is the taken one
-  assign pick_live  = |(group_live_all & pick);
-  assign pick_taken = |(taken_row & pick);
-  assign take_hit   = take & pick_taken;
+  assign pick_live = |(group_live_all & pick);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       free_valid <= 1'b1;
       free_index <= '0;
     end else begin
-      free_valid <= take_hit ? row_left_live : pick_live;
-      free_index <= {pick_group, take_hit ? row_left_first : first_tag};
+      free_valid <= pick_live;
+      free_index <= {pick_group, first_tag};
     end
   end
 

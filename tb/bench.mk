@@ -64,8 +64,8 @@ bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_TESTS)))
 # Spoiled inputs
 # ----------------------------------------------------------------------------
 # Each case spoils one file of a copy, and the run that holds the check must
-# then fail with that check's own message. bench-fault passes only when both
-# runs do.
+# then fail with that check's own message. bench-fault passes only when all
+# three runs do.
 FAULT_DIR := $(BENCH_DIR)/fault
 
 $(FAULT_DIR)/rr/mca_ack_column.sv: rtl/mca_ack_column.sv tests/cases/bench_rr_pointer_drop.sed
@@ -78,6 +78,12 @@ $(FAULT_DIR)/log/mca_tb.sv: tb/mca_tb.sv tests/cases/bench_log_auto_ack.sed
 	sed -f tests/cases/bench_log_auto_ack.sed $< > $@
 	@if cmp -s $< $@; then echo "bench-fault: the log case changed nothing"; exit 1; fi
 
+$(FAULT_DIR)/skip/mca_alloc.sv: rtl/mca_alloc.sv tests/cases/bench_alloc_skip_short.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/bench_alloc_skip_short.sed $< > $@
+	@if cmp -s $< $@; then echo "bench-fault: the skip case changed nothing"; exit 1; fi
+
+FAULT_SKIP_RTL = $(patsubst rtl/mca_alloc.sv,$(FAULT_DIR)/skip/mca_alloc.sv,$(BENCH_RTL))
 FAULT_RR_RTL   = $(patsubst rtl/mca_ack_column.sv,$(FAULT_DIR)/rr/mca_ack_column.sv,$(BENCH_RTL))
 FAULT_LOG_TB   = $(patsubst tb/mca_tb.sv,$(FAULT_DIR)/log/mca_tb.sv,$(BENCH_FILES))
 
@@ -93,10 +99,17 @@ $(FAULT_DIR)/log/mca_tb: $(FAULT_DIR)/log/mca_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
 	  $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) $(FAULT_LOG_TB) > $(FAULT_DIR)/log/build.log 2>&1 \
 	  || { tail -30 $(FAULT_DIR)/log/build.log; exit 1; }
 
+$(FAULT_DIR)/skip/mca_tb: $(FAULT_DIR)/skip/mca_alloc.sv $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CELLS)
+	$(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	  --top-module mca_tb -Mdir $(FAULT_DIR)/skip/obj -o $(abspath $@) \
+	  $(BENCH_CELLS) $(BENCH_MODELS) $(FAULT_SKIP_RTL) $(BENCH_FILES) > $(FAULT_DIR)/skip/build.log 2>&1 \
+	  || { tail -30 $(FAULT_DIR)/skip/build.log; exit 1; }
+
 .PHONY: bench-fault
-bench-fault: $(FAULT_DIR)/rr/mca_tb $(FAULT_DIR)/log/mca_tb
+bench-fault: $(FAULT_DIR)/rr/mca_tb $(FAULT_DIR)/log/mca_tb $(FAULT_DIR)/skip/mca_tb
 	@$(FAULT_DIR)/rr/mca_tb +test=latency +period_ns=0.8 > $(FAULT_DIR)/rr/latency.log 2>&1 || true
 	@$(FAULT_DIR)/log/mca_tb +test=fill +period_ns=0.8 > $(FAULT_DIR)/log/fill.log 2>&1 || true
+	@$(FAULT_DIR)/skip/mca_tb +test=fill +period_ns=0.8 > $(FAULT_DIR)/skip/fill.log 2>&1 || true
 	@failed=0; \
 	if grep -q 'round robin: bank .* answered' $(FAULT_DIR)/rr/latency.log; then \
 	  echo "bench-fault: latency fails on the starved lane, as it must"; \
@@ -104,6 +117,9 @@ bench-fault: $(FAULT_DIR)/rr/mca_tb $(FAULT_DIR)/log/mca_tb
 	if grep -q 'after the traffic: tag was never logged' $(FAULT_DIR)/log/fill.log; then \
 	  echo "bench-fault: fill fails on the unlogged tag, as it must"; \
 	else echo "bench-fault: fill did not report the unlogged tag (see $(FAULT_DIR)/log/fill.log)"; failed=1; fi; \
+	if grep -q 'chosen on the advertisement after its take' $(FAULT_DIR)/skip/fill.log; then \
+	  echo "bench-fault: fill fails on the bank chosen after its take, as it must"; \
+	else echo "bench-fault: fill did not report the bank chosen after its take (see $(FAULT_DIR)/skip/fill.log)"; failed=1; fi; \
 	exit $$failed
 
 FORCE:
