@@ -120,10 +120,18 @@ $(FINAL_DIR)/mca.gds: $(STAMPS)/stream
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-.PHONY: layout-picture pictures
+.PHONY: layout-picture pictures unit-picture
 
 layout-picture: $(BUILD)/place/mca.png
-pictures: $(BUILD)/place/mca.png $(FINAL_DIR)/mca.png
+pictures: $(BUILD)/place/mca.png $(FINAL_DIR)/mca.png $(FINAL_DIR)/mca_units.png
+unit-picture: $(FINAL_DIR)/mca_units.png
+
+# The README's picture is this one, copied to doc/images with the run's name
+PICTURE_RUN  ?= $(notdir $(realpath $(BUILD)))
+PYTHON_EXE   ?= python3
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 $(eval $(call content_stamp,picture-place,flow/picture.tcl $(PLACED_DEF),1600))
 $(eval $(call content_stamp,picture-final,flow/picture.tcl $(FINAL_DIR)/mca.def,1600))
@@ -142,6 +150,14 @@ $(BUILD)/place/mca.png: $(STAMPS)/picture-place
 
 $(FINAL_DIR)/mca.png: $(STAMPS)/picture-final
 	$(call draw_picture,$(FINAL_DIR)/mca.def,$@)
+
+$(eval $(call content_stamp,picture-units,flow/unit_picture.py $(FINAL_DIR)/mca.def,$(PICTURE_RUN)))
+$(STAMPS)/picture-units: $(FINAL_DIR)/mca.odb
+
+$(FINAL_DIR)/mca_units.png: $(STAMPS)/picture-units
+	$(PYTHON_EXE) flow/unit_picture.py --def $(FINAL_DIR)/mca.def --lef $(PICTURE_LEFS) \
+	  --png $@ --run $(PICTURE_RUN) > $(FINAL_DIR)/unit_picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/unit_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Layout checks
