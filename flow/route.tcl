@@ -53,11 +53,25 @@ set first_overflow [overflow_count $dir/congestion.rpt]
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-repair_timing -setup -setup_margin 5
+# Setup repair also resizes cells on paths that meet, for area, so the
+# worst paths end near the slack that it aims for. At 5 ps the ack inputs
+# kept 1.1 ps after detailed routing (run r10). The aim is the 15 ps wanted
+# at sign-off plus 5 ps for the step from global routes to extraction,
+# which moved the worst slack by 3.3 ps on run r10.
+set setup_aim 20
+repair_timing -setup -setup_margin $setup_aim
+
 # Hold gets more margin here than after the tree: extraction after routing
 # read up to 15 ps less than the global routes on the same paths, and
 # sign-off found an ack input 2.5 ps short at FF with a margin of 10 (run r05).
 repair_timing -hold -hold_margin 20
+
+# Hold buffers go in after the setup repair and left the worst setup slack
+# at -2.2 ps on global routes (run r10). The full adders of the ack parity sums
+# have fast and slow arcs through the same pins, so the padding for the
+# fast arcs lies on the slow paths too. Setup is repaired once more around
+# the padding, and the hold buffers stay.
+repair_timing -setup -setup_margin $setup_aim -skip_buffer_removal
 detailed_placement
 
 # A full route again: the incremental one left single edges over capacity
