@@ -200,3 +200,70 @@ and its five cases are listed below.
        forced scrub slot sweeps a bank within 16,384 cycles, so every tag is
        visited before its age wraps.
      - ``+test=timeout``
+
+3 Review at netlist freeze
+==========================
+
+The routed base design of run r10 was reviewed before netlist freeze, from
+the README, the run records, the sign-off configuration, the specification
+and the layout pictures. Its findings are listed below.
+
+.. list-table:: Findings of the review at netlist freeze
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Sign-off setup slack was +2.7 ps on ack inputs into the lane parity
+       registers (run r10), against +14.7 ps in the flow before the denser
+       power grid, and the cause was not separated from run-to-run spread.
+       The later revisions re-place and reroute cells.
+     - high
+     - Rebuilds at a fixed thread count repeat exactly. The grid change
+       moved the repair's sizing: the repair at global route stopped at its
+       5 ps aim and sized the parity gates down, with the adders' hold
+       buffers on the same paths. It now aims at 20 ps and repairs setup
+       again after the hold repair (run r11).
+     - ``signoff run --only slack`` on run r11 (+28.1 ps), the whole
+       sign-off run of the release rebuild
+   * - 2
+     - The next-free encoder masked the just-taken tag in the advertisement
+       loaded in the take cycle (``row_left``, ``row_left_first``,
+       ``row_left_live``). The allocator never chooses that advertisement,
+       so the path served no function seen at a port, and a mutant
+       inverting it in every bank gave identical port traces in all 12
+       runs.
+     - medium
+     - The path is removed, and the taken group comes last in the group
+       pick without its late flag. The allocator asserts that no bank is
+       chosen two edges after its take, which is the rule that made the
+       path dead (Korhogo-MCA specification, section 3.4). The netlist
+       lost 1,791 cells.
+     - the assertion in every bench run; ``make -f tb/bench.mk
+       bench-fault``, in which ``+test=fill`` reports it on an allocator
+       without the bank skip; equivalence and the whole sign-off run of
+       run r11
+   * - 3
+     - The specification planned about 80,000 cells from the requirement's
+       estimate, and the design has about 103,000 at the smallest accepted
+       bank count, because a bank is twice its first estimate.
+     - low
+     - The planned size is the measured one, with the split by unit and its
+       reason (Korhogo-MCA specification, sections 3.1 and 5). The locked
+       cell bound is the size check's ceiling, not the planned size.
+     - the size check of the whole sign-off run
+   * - 4
+     - The routed picture showed no unit, channel or tile. Drawn by unit, it
+       shows that the placer spreads bank logic beyond its tile's channel
+       and the register file out of the west band.
+     - low
+     - The unit picture is drawn by ``make unit-picture`` and shown in the
+       README. A bank's logic needs about 1,400 um2 of cells against about
+       2,000 um2 of rows in its tile, 71% against the core's 60%, so the
+       placer spreads it. No fence is set, and the specification, section
+       6.3, says so.
+     - the picture of each run

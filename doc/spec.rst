@@ -44,35 +44,38 @@ per bank (256) and the scan chain count (16) are fixed.
 ---------
 
 The units are listed below, hardest first, with their instance names, the
-first cell estimates at 16 banks, and the counts of a 16-bank synthesis
-that kept the hierarchy. The crossbar count is given before and after the
-retiming of section 3.6.
+first cell estimates at 16 banks, and the counts of a 10-bank synthesis of
+the frozen RTL that kept the hierarchy (run r11). A bank's count includes
+its next-free encoder, response buffer and scrubber, and its three SRAM
+macros count as one cell each.
 
 ================  ========================  ==============================================  ==========  =============
 Module            Instance                  Function                                        Estimate    Measured
 ================  ========================  ==============================================  ==========  =============
-``mca_bank``      ``gen_bank[b].u_bank``    read-merge-write pipeline with bypass, tag      3,600 each  7,300 each
+``mca_bank``      ``gen_bank[b].u_bank``    read-merge-write pipeline with bypass, tag      3,600 each  7,865 each
                                             state and pipelined next-free encoder,
                                             context port, response buffer, timeout
                                             scrubber
-``mca_ack_xbar``  ``u_ack_xbar``            16 lane buffers of 8 entries with merging,      16,000      22,700, then
-                                            two-entry dispatch window, one slot per lane                18,600
+``mca_ack_xbar``  ``u_ack_xbar``            16 lane buffers of 8 entries with merging,      16,000      18,678
+                                            two-entry dispatch window, one slot per lane
                                             and bank, round-robin arbiter per bank
-``mca_alloc``     ``u_alloc``               request register, registered bank               2,500       2,700
+``mca_alloc``     ``u_alloc``               request register, registered bank               2,500       2,402
                                             advertisements, bank choice, grant, mask bus,
                                             free-tag count, command steps, tick count
-``mca_gather``    ``u_gather``              16 to 4 arbitration by response lane, output    3,000       3,800
+``mca_gather``    ``u_gather``              16 to 4 arbitration by response lane, output    3,000       3,007
                                             registers
-``mca_regs``      ``u_regs``                APB register file, configuration and status     3,000       2,200
+``mca_regs``      ``u_regs``                APB register file, configuration and status     3,000       2,300
                                             handshakes, interrupt
-wrappers          one per macro, gate or    ``mca_mask_ram``, ``mca_ctx_ram``,              1,000       not counted
-                  synchronizer              ``mca_clock_gate``, ``mca_sync``,
+wrappers          one per macro, gate or    ``mca_mask_ram``, ``mca_ctx_ram``,              1,000       108 outside
+                  synchronizer              ``mca_clock_gate``, ``mca_sync``,                           the units
                                             ``mca_reset_sync``
 ================  ========================  ==============================================  ==========  =============
 
 A bank is about twice its estimate. Its 512 tag-state flip-flops bring a
 256-way read and update, and every ASAP7 flip-flop has only an inverted
-output, so each register bit brings an inverter.
+output, so each register bit brings an inverter. Of a bank's 7,865 cells,
+the response buffer takes about 1,700, the next-free encoder 1,030 and the
+scrubber 230, and 1,607 are flip-flops.
 
 Inside a bank the macros are ``u_mask_ram0``, ``u_mask_ram1`` and
 ``u_ctx_ram``, and each wrapper instantiates its macro as ``u_macro``.
@@ -187,9 +190,13 @@ its choice, so the choice starts from local flip-flops. Round robin picks
 the next eligible bank after the last one chosen.
 
 A bank chosen at edge t is not chosen at edges t+1 to t+3. The taken tag's
-state is written at edge t+1, and the bank advertises its next free index
-at the same edge. The allocator registers that advertisement at edge t+2,
-and the choice at edge t+3 uses it. One request per cycle thus needs four
+state is written at edge t+1. The advertisement loaded at that edge is
+formed before the state shows the tag allocated, so it may still name the
+taken tag. It would reach the choice at edge t+3, when the bank is skipped,
+and the allocator asserts that no bank is chosen two edges after its take.
+The advertisement loaded at edge t+2 reads the written state, and the
+choice at edge t+4 is the first that can use it. The encoder therefore
+does not mask the taken tag. One request per cycle thus needs four
 eligible banks. ``req_ready`` is loaded at edge t and is high only when a
 bank will be eligible at the bank choice of edge t+2, which serves a
 handshake in cycle t. The allocator keeps the free-tag count, counting
@@ -324,19 +331,29 @@ count in the accepted range nearest 80,000, so ``NUM_BANKS`` is set to 10,
 with 30 SRAM macros and 2,560 tags.
 
 The timing changes of section 3.6 and their register copies raised the
-10-bank count. The current synthesis gives the figures below, which count
-the macros as cells.
+10-bank count, and the removal of the encoder's take-hit path (section 3.4)
+lowered it again. The planned size of the design is therefore the measured
+one below, not the requirement's estimate of about 80,000 cells, which
+assumed a bank of half its real size. The function is neither padded nor
+cut to meet the estimate. The figures come from the synthesis of run r11
+and count the macros as cells.
 
-==========================  ==============
-Figure                      10 banks
-==========================  ==============
-cells                       104,656
-flip-flops                  24,786
-clock gates (``ICGx3``)     493
-SLVT cells                  3,366 (3.2%)
-SRAM macros                 30
-cell area                   24,194 um^2
-==========================  ==============
+==========================  =================  ==============
+Figure                      Requirement        10 banks
+==========================  =================  ==============
+cells (synthesis)           about 80,000       102,865
+cells (sign-off count)                         102,835
+flip-flops                                     24,786
+SRAM macros                 48 at 16 banks     30
+cell area                                      23,995 um^2
+==========================  =================  ==============
+
+The split by unit is given in section 3.1: the ten banks hold 78,654 cells
+(75%), the crossbar 18,678 (18%) and the allocator, gather and register
+file 7,709 together. The locked ``cells`` limit of the size check is a
+ceiling against a runaway netlist, set at twice the level's estimate
+because synthesis settings alone move the count by half. It is not the
+planned size.
 
 6 Floorplan
 ===========
@@ -368,7 +385,7 @@ frozen with this netlist, and the outline is fixed at these figures: the
 floorplan script now sets the core to 264.816 by 177.120 um and still
 reports the outline that 56% would give, so a drift of the netlist shows.
 The die area is 48,832 um^2. Placement and repair raise the utilization to
-60% at the routed stage (run r10). Later RTL changes need a reason from a
+60% at the routed stage (run r11). Later RTL changes need a reason from a
 report, a review or a failing test.
 
 6.2 Regions
@@ -382,8 +399,8 @@ them.
 ===========  ======================  ================================================================
 Region       Place                   Contents
 ===========  ======================  ================================================================
-west         band 13.4 um wide       register file, APB, reset and scan pins, ``pclk``, the spare
-                                     group on ``pclk``
+west         band 13.4 um wide       APB, reset and scan pins, ``pclk``, the spare group on
+                                     ``pclk``; the register file is placed by the placer
 north strip  top 22.3 um             lane buffers under their pins in lane order, lane data running
                                      east to west along the strip, each bank's slots and arbiter at
                                      the head of its column
@@ -416,6 +433,13 @@ spare group         channel center, halfway up the stack      fixed, one per til
 bank logic          channel between the macros and the        placed by the placer
                     area beside ``u_ctx_ram``
 ==================  ========================================  ==========================================
+
+The bank logic is not fenced. At the measured size a bank needs about
+1,400 um2 of standard cells against about 2,000 um2 of rows in its tile
+outside the halos, 71% against the core's 60%, so the placer spreads part
+of it into the strips and the neighbouring tiles, and it moves the
+register file towards the middle of the core. The picture by unit of each
+run (``make unit-picture``) shows where each unit lies.
 
 Adjacent tiles put their macros back to back with a 1.728 um gap. Every
 macro gets a halo of 2.16 um across and 1.08 um up and down, in which no
@@ -608,21 +632,21 @@ register, through an SLVT ``BUFx12f`` of its own, so its pins see the
 registers' latency. ``pclk`` gets its own tree from the west edge.
 
 The project's clock check (``make clock-check``) measures the routed tree
-with extracted parasitics at the slow corner. Its figures on run r09 are
+with extracted parasitics at the slow corner. Its figures on run r11 are
 given below.
 
 ==========================  ==========  ==========
 Figure                      Measured    Limit
 ==========================  ==========  ==========
-``clk`` insertion delay     337.9 ps    380 ps
-``clk`` skew                39.4 ps     60 ps
-``pclk`` insertion delay    150.8 ps    380 ps
-``pclk`` skew               6.1 ps      60 ps
-SLVT share of the cells     5.6%        28%
+``clk`` insertion delay     343.4 ps    380 ps
+``clk`` skew                32.7 ps     60 ps
+``pclk`` insertion delay    152.1 ps    380 ps
+``pclk`` skew               8.2 ps      60 ps
+SLVT share of the cells     7.7%        28%
 ==========================  ==========  ==========
 
 The latest ``clk`` sink is a mask SRAM clock pin in bank 2, and the
-earliest a lane input register of ack lane 14. A branch can still arrive
+earliest a lane buffer register of ack lane 5. A branch can still arrive
 up to one padding buffer early, which is most of the skew. All 50 SRAM
 clock pins are on the register tree.
 
@@ -725,30 +749,42 @@ The routed layout of the 10-bank netlist gives the slacks below, from the
 flow's timing analysis after each step with the design's constraints (5%
 OCV, 10% on the macros, uncertainty included). Figures that rest on the
 SRAM timing views are estimates, because those views are typical only.
-They come from run r10.
+They come from run r11.
 
 ==============================  ==============  ==============  =========  =========
 Step                            Setup WNS (SS)  Setup TNS (SS)  Hold (SS)  Hold (FF)
 ==============================  ==============  ==============  =========  =========
-clock tree built                -66.0 ps        -642.2 ps       -48.0 ps   -38.9 ps
-after repair at the tree        +0.6 ps         0               +19.6 ps   +1.3 ps
-global route                    -31.2 ps        -129.4 ps       +12.7 ps   -3.3 ps
-after repair at global route    -2.2 ps         -3.0 ps         +26.1 ps   +2.0 ps
-detailed route                  +1.1 ps         0               +27.1 ps   +3.3 ps
-hold ECO on the routed design   +1.1 ps         0               +41.9 ps   +12.5 ps
+clock tree built                -91.2 ps        -508.7 ps       -44.3 ps   -34.9 ps
+after repair at the tree        +1.0 ps         0               +20.7 ps   -1.3 ps
+global route                    -19.8 ps        -106.9 ps       +14.9 ps   -2.8 ps
+after repair at global route    +20.6 ps        0               +41.0 ps   +15.6 ps
+detailed route                  +25.6 ps        0               +40.5 ps   +15.0 ps
+hold ECO on the routed design   +25.6 ps        0               +40.5 ps   +15.0 ps
 ==============================  ==============  ==============  =========  =========
+
+The repair at global route aims at 20 ps of setup slack, the 15 ps wanted
+at sign-off and 5 ps for the step to extracted parasitics. The repair
+sizes paths that meet down to its aim, and the hold buffers that the ack
+parity adders need at FF sit on the same slow paths, so setup is repaired
+once more after the hold repair and the hold buffers stay. With an aim of
+5 ps the ack inputs kept only 1.1 ps after routing (run r10).
 
 The detailed route has no router violation and no global routing edge
 over capacity. These are the flow's figures, and sign-off times the same
-layout again with its own extraction, which read one ack input 4.2 ps
-worse at FF than the flow did (run r07).
+layout again with its own extraction: +28.1 ps of setup at SS and
++14.3 ps of hold at FF on run r11.
 
-The last step is therefore an ECO on the routed database. Every end that
-meets hold at either corner by less than 10 ps gets a ``BUFx2`` on the
-input along its hold path that has the most setup slack, because the end
-itself may also lie on a long path from another input. Only the new cells
-are placed, and only their nets are routed again. On run r08 this was one
-buffer, on the ack input named above, and on run r10 one buffer again.
+The merge loop and the ``req_ready`` path keep the margin asked above. On
+run r11 the worst input of the merge register has 136.9 ps, the mask SRAM
+read data 281.9 ps and the loop itself 248.3 ps, and the ``req_ready``
+path has 149.0 ps, at SS after routing.
+
+The last step is an ECO on the routed database. Every end that meets hold
+at either corner by less than 10 ps gets a ``BUFx2`` on the input along
+its hold path that has the most setup slack, because the end itself may
+also lie on a long path from another input. Only the new cells are
+placed, and only their nets are routed again. On runs r08 and r10 this was
+one buffer on an ack input, and run r11 needed none.
 
 11 Later revisions
 ==================

@@ -24,6 +24,7 @@ r07  10 banks, 104,656 cells  route      +12.6  0       +0.4   0         0    28
 r08  10 banks, 104,656 cells  eco        +12.6  0       +10.5  0         0    28,120 (60%)
 r09  10 banks, 104,656 cells  eco        +14.7  0       +10.2  0         0    28,121 (60%)
 r10  10 banks, 104,656 cells  eco        +1.1   0       +12.5  0         0    28,358 (60%)
+r11  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -49,3 +50,5 @@ flow runs that mended what it found.
 * r09_clock_trunk.rst: the placed clock trunk and H-tree.
 * r10_signoff.rst: the power grid for the stated feed points and the
   whole sign-off run, recorded in signoff.csv.
+* r11_setup_margin.rst: the cause of the thin setup margin, the repair
+  aim that restores it, and the encoder without its take-hit path.
