@@ -60,10 +60,11 @@ synth: $(SYNTH_NETLIST)
 # ============================================================================
 # Other areas
 # ============================================================================
-# Each fragment brings its own targets: model, bench, and the layout stages
-# floorplan, place, cts, route and final.
+# Each fragment brings its own targets: model, bench, the layout stages
+# floorplan, place, cts, route and final, and the later revisions.
 -include model/model.mk
 -include tb/bench.mk
+-include eco/eco.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 include tools/equiv.mk

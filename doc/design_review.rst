@@ -267,3 +267,70 @@ and the layout pictures. Its findings are listed below.
        placer spreads it. No fence is set, and the specification, section
        6.3, says so.
      - the picture of each run
+
+4 Review of the later revisions
+===============================
+
+Section 11 of Korhogo-MCA specification was reviewed against the rest of
+that document and Korhogo-MCA interface, again by working cases through
+the documents cycle by cycle. The findings that concern ``mca_eco1`` are
+listed below, most severe first.
+
+.. list-table:: Findings on mca_eco1
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Tag T has mask {d0} and d0 returns RETRY. The interface still said
+       that RETRY clears the bit like OK, so a reference model written from
+       it predicts an OK response 8 cycles later, which a correct
+       ``mca_eco1`` never sends. ``ID`` was given as 0x4D43_01nn only.
+     - high
+     - The interface now marks each rule of a later revision with its name:
+       the RETRY rows of sections 3.1, 4.3, 5.2, 5.3 and 7, the value of
+       ``ID.revision``, and the RETRY cases of section 11. The testbench's
+       reference model follows these rules.
+     - ``+test=errors`` (RETRY on the last set bit, ``ID``), every run's
+       ``ID`` check
+   * - 2
+     - Tag T has mask {d0, d4}. An OK of d0 clears bit 0, and a RETRY of d0
+       arrives 20 cycles later, alone at the bank. With the clear vector
+       qualified at B0 the duplicate test sees an empty group, and
+       ``DUPLICATE`` stays at 0 where the specification requires one.
+     - medium
+     - The clear vector stays unqualified at B0, and a RETRY flag
+       registered beside it masks the clear and the hit test in B1. The
+       duplicate test reads the unqualified group. This keeps the counters
+       as specified for one flip-flop and about five gates per bank, in
+       place of a second 64-bit register.
+     - ``+test=errors`` (RETRY on a cleared bit, alone and merged),
+       ``make mca_eco1-model`` (pipeline model)
+   * - 3
+     - Lane 0 carries a RETRY of d0 and, one cycle later, the resent OK of
+       d0. If the OK passed the RETRY, the OK would complete the tag and
+       the RETRY would count one in ``DROP_STALE``, where in arrival order
+       nothing is counted. No document stated the order that a lane keeps.
+     - medium
+     - The specification (section 3.2) and the interface (section 4.3) now
+       state that the dispatch window passes an entry only ahead of one for
+       another bank, so one destination's acks reach the bank in the order
+       sent. The interface gives the outcome of a RETRY followed by another
+       ack of the same destination.
+     - ``+test=errors`` (RETRY, an ack for another bank and the resent OK
+       on one lane with the bank held busy)
+   * - 4
+     - The protocol models knew OK and ERROR acks only, so a RETRY that
+       completes a tag, or one that passes its resent ack, could not be
+       found by them.
+     - low
+     - The message model's ports may send RETRY and then ack the copy
+       again, and the pipeline model adds RETRY operations and checks the
+       two counters. The message model found that a RETRY sent before its
+       port died can reach the tag's next use after a release. It changes
+       nothing there, and the interface states the outcome.
+     - ``make mca_eco1-model``, ``+test=errors``

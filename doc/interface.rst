@@ -22,6 +22,11 @@ most. A tag is 12 bits wide, {bank[3:0], index[7:0]}.
 Every output is driven straight from a flip-flop. All ports are active
 high except the two resets.
 
+Three revisions ship, told apart by ``ID.revision`` (section 6): the first
+revision, ``mca_eco1`` and ``mca_eco2``. A rule marked with a revision's
+name holds in that revision and the later ones, and replaces the unmarked
+rule that it names. Unmarked rules hold in all three.
+
 2 Ports
 =======
 
@@ -89,7 +94,9 @@ Bits     Field          Meaning
 =======  =============  ===================================================
 
 Lane i carries the acks of destinations 4i to 4i+3, so destination[5:2]
-must equal i. In this revision RETRY clears the bit exactly like OK.
+must equal i. In the first revision RETRY clears the bit exactly like OK.
+In ``mca_eco1`` RETRY leaves the bit set, and the egress port sends the
+copy's ack again later (section 5.2).
 
 3.2 Request
 -----------
@@ -225,7 +232,7 @@ Each lane buffer holds eight entries. An entry holds a tag, a status class
 and a 4-bit group of destinations. There are three classes: OK, RETRY and
 ERROR, with status 3 to 7 in the ERROR class. RETRY is a class of its own,
 so a RETRY ack never merges with an OK ack, although both clear the bit in
-this revision. An arriving ack merges into the newest entry still waiting
+the first revision. An arriving ack merges into the newest entry still waiting
 in its lane buffer only when all of these hold:
 
 * the tag and the status class are equal,
@@ -242,6 +249,11 @@ only the credit timing and the counting of section 7.
 The crossbar serves the lane slots of each bank in round-robin order.
 While an ack waits in its slot, the bank takes at most one ack from each
 other lane before it.
+
+Entries of one lane for one bank leave the lane in arrival order. The
+dispatch window passes an entry only ahead of an entry for another bank,
+so the acks of one destination reach the bank in the order sent. Acks of
+different lanes to one bank have no order beyond the round-robin bound.
 
 4.4 Responses
 -------------
@@ -332,6 +344,11 @@ acts on the tag's state:
 * An operation of the ERROR class moves an ALLOCATED tag to
   ALLOCATED_ERROR only when it cleared at least one set bit. On an
   ALLOCATED_ERROR or RETIRED tag it changes the state no further.
+* ``mca_eco1``: an operation of the RETRY class on an ALLOCATED,
+  ALLOCATED_ERROR or RETIRED tag clears no bit and changes no state. Its
+  whole group is still tested, so ``DUPLICATE`` counts one for it when at
+  least one of the group's bits was already clear. On a FREE tag it is
+  dropped and counted in ``DROP_STALE`` like any other operation.
 
 Operations that reach one bank one or two cycles apart see each other's
 mask and state changes, so every outcome in this document holds whatever
@@ -341,7 +358,9 @@ the spacing of the operations at the bank.
 --------------
 
 An operation completes its tag only when it clears at least one set bit and
-leaves the mask zero. The outcome depends on the state that the operation
+leaves the mask zero. In ``mca_eco1`` a RETRY operation clears no bit, so
+it never completes a tag, and the tag completes on a later ack of the same
+destination. The outcome depends on the state that the operation
 finds, including the change made by its own ERROR class.
 
 ================  ==============  ===============================================
@@ -389,7 +408,7 @@ Reserved bits read as 0 and ignore writes. The register map is given below.
 =======  ===========  ======  ============================================  =====================
 Address  Name         Access  Fields                                        Reset
 =======  ===========  ======  ============================================  =====================
-0x000    ID           RO      [31:16] 0x4D43, [15:8] revision,              0x4D43_01nn,
+0x000    ID           RO      [31:16] 0x4D43, [15:8] revision,              0x4D43_rrnn, rr = revision,
                               [7:0] NUM_BANKS                               nn = NUM_BANKS
 0x004    STATUS       RO      [2] log_valid, [1] cmd_busy, [0] core_ready   0
 0x008    TIMEOUT      RW      [31] enable, [14:8] limit (ticks),            enable 1, limit 100,
@@ -413,7 +432,8 @@ Address  Name         Access  Fields                                        Rese
 ``core_ready`` is 1 while the core is out of reset and has received the
 configuration. A write of 0 to ``TIMEOUT.limit`` stores 1. A write to
 ``LOG_TAG`` with bit 31 at 0 completes without error and has no effect.
-The revision field is 0x01 in this revision.
+The revision field reads 0x01 in the first revision, 0x02 in ``mca_eco1``
+and 0x03 in ``mca_eco2``.
 
 The counters, the log, ``STATUS.log_valid`` and ``FREE_TAGS`` live in the
 core and are read through a snapshot that is refreshed continuously. A read
@@ -450,7 +470,8 @@ CMD_DROPPED  retire or release command that is not accepted (section 9)
 ``DROP_STALE`` and ``DUPLICATE`` count operations, not acks. Where acks
 have merged in a lane buffer, several of them can count as one. Each
 duplicate in the cases of section 11 reaches its bank alone, where the
-count rises by exactly one.
+count rises by exactly one. In ``mca_eco1`` both rules apply to RETRY
+operations too, which clear nothing but test their whole group.
 
 8 Timeout and interrupt
 =======================
@@ -691,6 +712,45 @@ that its destination requires, with no other traffic to the bank.
      - The lowest bank is logged (section 8).
    * - A CMD write while a command is busy or the core is in reset
      - ``apb_slverr``, no effect (section 4.5).
+   * - ``mca_eco1``: a RETRY ack whose bit is set, on a tag in use
+     - The bit stays set and nothing is counted. The tag completes only on
+       a later OK or ERROR ack of that destination, and ``rsp_valid`` rises
+       8 cycles after that ack without contention.
+   * - ``mca_eco1``: a RETRY on the last set bit, once or repeated
+     - No response, and the tag stays in use (``FREE_TAGS`` unchanged).
+   * - ``mca_eco1``: a RETRY, then another ack of the same destination, any
+       number of cycles later
+     - The RETRY finds the bit set and counts nothing, and the later ack
+       acts as in section 5.2, because the two keep their order in the lane
+       (section 4.3).
+   * - ``mca_eco1``: a RETRY one or two cycles behind an OK or ERROR ack of
+       the same tag
+     - The earlier ack's clear and error state are kept. A RETRY of the
+       earlier ack's own destination counts one in ``DUPLICATE``.
+   * - ``mca_eco1``: an ack one or two cycles behind a RETRY of the same tag
+     - The ack acts as in section 5.2 on the mask that the RETRY left
+       unchanged.
+   * - ``mca_eco1``: a RETRY one or two cycles behind the completing ack, or
+       any later
+     - The RETRY finds the tag FREE and counts one in ``DROP_STALE``, with
+       no second response.
+   * - ``mca_eco1``: a RETRY whose bit is already clear, alone or merged with
+       RETRY acks of set bits
+     - Counts one in ``DUPLICATE`` for the operation and leaves the tag
+       unchanged.
+   * - ``mca_eco1``: a RETRY whose bit is already clear and the completing
+       ack of another destination, in the same cycle at one bank
+     - The order is free. The RETRY counts one in ``DUPLICATE`` if it is
+       taken first, else one in ``DROP_STALE``. One response.
+   * - ``mca_eco1``: a RETRY to a RETIRED tag
+     - The bit is kept and nothing is counted. Later acks or a release free
+       the tag as in section 9.
+   * - ``mca_eco1``: a RETRY sent before its port died, which reaches the
+       tag after a release has freed it and a later request has been
+       granted it
+     - It acts as a RETRY of the later use. It changes nothing, and counts
+       one in ``DUPLICATE`` only if that use's bit for the destination is
+       clear.
 
 12 Latencies
 ============
@@ -707,7 +767,9 @@ From                                   To
 request handshake in cycle h           ``grant_valid`` pulse in cycle h+2,
                                        exactly
 last ack at the pin in cycle 0         ``rsp_valid`` in cycle 8 without
-                                       contention, never earlier
+                                       contention, never earlier (in
+                                       ``mca_eco1`` a RETRY is never the
+                                       last ack)
 last ack at the pin in cycle 0, with   ``rsp_valid`` no later than cycle
 n other lanes sending to its bank      8 + n + 1 (one forced scrub slot)
 empty-mask handshake in cycle h        ``rsp_valid`` in cycle h+8 without
@@ -726,5 +788,6 @@ core event                             visible to APB reads and
 expired tag, idle bank, log empty      logged within 272 cycles
 =====================================  ==================================
 
-The two later revisions change the RETRY status and the request port. The
-Korhogo-MCA specification, section 11, describes them.
+The Korhogo-MCA specification, section 11, gives the design of the two
+later revisions. Their rules at the ports are those of this document,
+marked with the revision's name.

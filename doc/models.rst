@@ -348,3 +348,89 @@ From the cover points, with the same sweep as section 7.10.
 2. Write CMD retire (T, txn_id) and send the ack of d0 so that the retire
    reaches the bank one cycle ahead of the ack.
 3. Expect one TIMEOUT response and no other, and T back in the pool.
+
+8. Revision mca_eco1
+====================
+
+In ``mca_eco1`` an ack with status RETRY leaves its bit set (Korhogo-MCA
+specification, section 11.1). Both models are extended for it in the
+revision's patch, and ``make mca_eco1-model`` runs them from the patched
+copy, followed by every broken variant of section 6 and those below.
+
+8.1 Changes
+-----------
+
+The message model's egress ports may send RETRY. A port that sent one still
+holds its copy and acks it again later, with any status, RETRY included. A
+response must follow the copy's final ack, so a response while a port has
+only sent RETRY is an error. The constant ``RETRY_KEEPS_BIT`` selects the
+bank's new rule.
+
+The pipeline model adds RETRY operations. The bank masks the clear with the
+registered RETRY flag (``RETRY_KEEPS_BIT``) and runs the duplicate test on
+the unqualified group (``DUP_ON_GROUP``). Each outcome also carries the
+``DROP_STALE`` and ``DUPLICATE`` events, which are checked against the
+reference after every operation.
+
+8.2 Results
+-----------
+
+The figures below were measured with ``make mca_eco1-model`` (rumur
+2025.02.02, 2 threads). The whole target, the twelve broken variants
+included, took 2 min 39 s of wall time on two cores of a loaded machine.
+
+================== ========= =========== ======= ==========
+Model              States    Rules fired Time    Result
+================== ========= =========== ======= ==========
+``mca_messages``   577,689   2,807,442   13 s    no error
+``mca_bank_pipe``  134,904   1,977,360   12 s    no error
+================== ========= =========== ======= ==========
+
+The new cover points of the pipeline model were all reached. Their hit
+counts are listed below.
+
+================================================== =======
+Cover point                                        Hits
+================================================== =======
+RETRY one cycle behind an OK                       42,336
+RETRY on a bit cleared two cycles ahead            14,112
+completing OK one cycle behind a RETRY             12,152
+RETRY on the last set bit                          160,720
+RETRY one cycle behind the last ack                84,672
+================================================== =======
+
+8.3 Decisions taken
+-------------------
+
+* A RETRY operation writes M, W and the SRAM like any other operation, so
+  that the operation behind it reads the unchanged mask and state through
+  the bypass. No bypass select depends on the status class.
+* The message model found that a port can send RETRY, die, and leave the
+  RETRY in its lane while software retires the tag, releases the dead
+  destination and the tag is granted again. The RETRY then reaches the
+  next use. It changes nothing there, so the block needs no rule for it,
+  and Korhogo-MCA interface, section 11, gives the outcome. The model keeps
+  this case as the cover point "RETRY of an earlier use meets a later use".
+* The message model keeps each lane in order. A RETRY passing its resent
+  ack would move a count between ``DROP_STALE`` and none, which the model
+  does not track, and the order is a property of the crossbar (Korhogo-MCA
+  specification, section 3.2). The testbench checks it.
+
+8.4 Broken variants
+-------------------
+
+Each variant below is a sed script in ``tests/cases/mca_eco1/`` and gives
+the first error listed.
+
+=================================== ======================= ==========================================================
+Variant                             Constant                First error
+=================================== ======================= ==========================================================
+``model_msg_retry_clears``          RETRY_KEEPS_BIT         response on a RETRY, before the copy's final ack
+``model_pipe_retry_clears``         RETRY_KEEPS_BIT         mask differs from the reference
+``model_pipe_dup_qualified``        DUP_ON_GROUP            DUPLICATE count differs from the reference
+=================================== ======================= ==========================================================
+
+Each becomes a case of the ``+test=errors`` run. The first two are a RETRY
+on the last set bit, which must leave the tag open until the resent OK, and
+the third is a RETRY on a cleared bit, which must count one in
+``DUPLICATE``.

@@ -114,7 +114,9 @@ G1     8     gather  response into the lane's output register, ``rsp_valid`` hig
 
 Acks are commutative, because each clears its own bit and error state only
 accumulates. The crossbar may therefore pass a lane's second entry ahead of
-a blocked first one through the two-entry dispatch window. All acks of one
+a blocked first one through the two-entry dispatch window. It passes an
+entry only when that entry's bank slot is free and the first one's is busy,
+so the entries of one lane for one bank leave in arrival order. All acks of one
 multicast go to one bank and a lane carries the four egress ports of one
 group, so a lane often receives several acks of one tag in a row. The lane
 buffer merges them into one entry with a 4-bit destination group, as
@@ -796,22 +798,71 @@ most 2% of instances, keeps the clock tree, places new flip-flops on
 existing clock leaves and chains, and reports its instance changes. The
 second is applied on top of the first.
 
+A revision's patch (``eco/mca_eco1.patch``, ``eco/mca_eco2.patch``) changes
+the RTL, the reference model, the testbench and the protocol models. ``make
+REV-src`` copies the frozen sources, or those of the revision below, to
+``build/REV/src`` and applies the patch there, and the targets below work
+on that copy. Each revision has its own sign-off configuration
+(``signoff/REV.toml``) with the frozen design's limits.
+
+=========================  ===================================================================
+Target                     Work
+=========================  ===================================================================
+``make REV-bench``         the patched testbench, every run of the copy's ``design.json``
+``make REV-model``         the patched protocol models, then every broken variant of the frozen
+                           models and of the revisions up to REV
+``make REV-test``          sign-off of the lock, the design and the testbench
+``make REV-bench-fault``   the revision's spoiled copies, each of which must fail its own check
+=========================  ===================================================================
+
 11.1 RETRY leaves its bit set
 -----------------------------
 
 The first revision, ``mca_eco1``, is pending the egress owner's approval.
 An ack with status RETRY then leaves its bit set, and the egress port sends
-another ack later. The bank qualifies the clear vector at B0 with the
-status class, so the change sits on the merge loop's clear input. The lane
-buffers already merge only acks of one status class (Korhogo-MCA interface,
-section 4.3), so the crossbar does not change.
+the copy's ack again later. The lane buffers already merge only acks of one
+status class (Korhogo-MCA interface, section 4.3), so the crossbar does not
+change. The port-level rules of the revision are given in Korhogo-MCA
+interface, each marked with the revision's name.
 
-A RETRY operation changes no bit and no tag state and never completes a
-tag. It is still checked and counted as in Korhogo-MCA interface, sections
-5.2 and 7, so a RETRY ack to a FREE tag counts in ``DROP_STALE`` and one
-whose bit is already clear counts in ``DUPLICATE``. Its credit returns as
-usual. ``ID.revision`` reads 0x02. The change takes about two gates per
-bank from the tile's spare group.
+The bank registers the RETRY class at B0 in one flip-flop, ``b0_retry``,
+beside the clear vector ``b0_operand``, which stays unqualified. In B1 the
+flag masks the clear vector on its way to the merge AND, through the term
+that already masks a refused release in each of the four slices, and it
+gates the hit test, so ``cleared_set`` is 0. A RETRY operation therefore
+clears no bit, changes no tag state and never completes a tag, whatever the
+zero tests give. The duplicate test reads the unqualified group, so an
+operation whose group holds a bit that is already clear still counts one in
+``DUPLICATE``, and one that finds its tag FREE counts one in
+``DROP_STALE``, as Korhogo-MCA interface, sections 5.2 and 7, require. A
+RETRY operation writes M, the mask SRAM and the tag state at B2 like any
+other operation, so an operation one or two cycles behind it takes the
+unchanged mask and state through the M and W bypass. Its credit returns as
+usual. ``ID.revision`` reads 0x02.
+
+Qualifying the clear vector itself at B0, as first planned, leaves the
+duplicate test an empty group, and ``DUPLICATE`` would miss a RETRY on a
+cleared bit. The two other ways out were a second registered copy of the
+group (64 flip-flops per bank) or a rule that a RETRY is never counted in
+``DUPLICATE``. The flag keeps the counters as specified for one flip-flop
+and about five gates per bank, an estimated 60 cells at 10 banks, within
+the spare group that each tile holds (section 9). Its price is one more input
+on the clear path, which starts from registers and joins the merge loop
+only at the AND, and a load of five gates on ``b0_retry``.
+
+The order of one destination's acks now matters. A RETRY and the resent
+ack of one destination travel on one lane to one bank, so they use one
+crossbar slot and reach the bank in the order sent (section 3.2). The
+resent ack then acts as in Korhogo-MCA interface, section 5.2, and the
+RETRY counts nothing.
+
+Both protocol models are extended for the revision and run from its
+patched copy. The message model's egress ports may send RETRY, and a port
+that sent one still holds its copy and acks it again. The pipeline model
+adds RETRY operations with the flag and the unqualified duplicate test, and
+checks ``DROP_STALE`` and ``DUPLICATE`` against its reference. The results,
+the cases that they cover and the decisions taken are given in Korhogo-MCA
+protocol models, section 8.
 
 11.2 Reserve for barriers
 -------------------------
@@ -922,9 +973,36 @@ Run                            Content
 The figures of the last runs are 1.599 acks per bank per cycle and 1.000
 requests per cycle in the workload run, and 8 cycles in the latency run.
 
-Each later revision runs the same twelve tests from its patched testbench. In
-``mca_eco1`` the ``+test=errors`` run adds RETRY acks and checks that their
-bits stay set. In ``mca_eco2`` the ``+test=one_bank`` run also exhausts the
+Each later revision runs the same twelve tests from its patched testbench,
+because sign-off takes twelve runs at most, so a revision's new cases join
+an existing run. The runs change in ``mca_eco1`` as listed below. Every
+other run is unchanged, and its figures are met as in the first revision.
+
+=============================  =====================================================================
+Run                            Change in ``mca_eco1``
+=============================  =====================================================================
+every run                      ``ID`` must read 0x4D43_02nn at the start
+``+test=errors``               status code 1 (RETRY) no longer completes its tag, and an OK
+                               resent 40 cycles later does. The run adds the RETRY cases of the
+                               interface's section 11 and those of the pipeline model. A RETRY on
+                               an allocated tag, and twice on its last set bit, leaves it open
+                               until the resent OK completes it 8 cycles later. A RETRY to a FREE
+                               tag, one on a cleared bit, and one merged with a RETRY on a set bit
+                               each count one. RETRY runs one and two cycles behind an OK of the
+                               same tag, on the OK's destination and on another, and behind the
+                               completing OK. An OK runs one and two cycles behind a RETRY. A
+                               RETRY and its resent OK wait together in one lane's dispatch window
+                               behind a busy slot, with an ack for another bank between them,
+                               while seven other lanes keep the bank busy, and give one response
+                               and no count. A RETRY meets a RETIRED tag. The counters are read
+                               after each case and the credits at the end
+runs with RETRY traffic        in ``+test=core_reset``, ``+test=apb_reset``, ``+test=random`` and
+                               ``+test=fill`` the ack senders follow each RETRY with the copy's ack
+                               again, right behind it on its lane, and that ack is a RETRY again
+                               one time in four
+=============================  =====================================================================
+
+In ``mca_eco2`` the ``+test=one_bank`` run also exhausts the
 tags with bulk requests down to the reserve, checks that a bulk request
 waits, and then replaces it with a barrier, which must be granted.
 
