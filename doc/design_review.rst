@@ -175,13 +175,12 @@ and its five cases are listed below.
        handshake the next request, a bulk one, sees req_ready still high
        from the barrier's copy and takes a reserved tag.
      - high
-     - Not built yet. The rule stands in Korhogo-MCA specification, section
-       11.2:
-       within the reserve, req_ready is held low after each handshake until
-       the newly presented request's flush_ordered bit has been registered,
-       and the copy clears while req_valid is low.
-     - none in this revision. The second revision adds the case to its
-       ``+test=one_bank`` run.
+     - Built in the second revision, with the rule as restated after the
+       review of section 3 (finding 3): within the reserve, req_ready is
+       high only after a cycle in which a barrier was presented and no
+       handshake took place.
+     - none in the frozen revision. The second revision checks the case in
+       every run and in the reserve cases of its ``+test=one_bank`` run.
    * - 4
      - The crossbar and the allocator test the same room count in the same
        cycle, so an ack and an empty-mask allocation both take the last
@@ -334,3 +333,87 @@ listed below, most severe first.
        port died can reach the tag's next use after a release. It changes
        nothing there, and the interface states the outcome.
      - ``make mca_eco1-model``, ``+test=errors``
+
+The findings that concern ``mca_eco2`` are listed below, most severe first.
+
+.. list-table:: Findings on mca_eco2
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - With RESERVE at 8, 11 tags FREE and bulk requests held valid, a
+       reserve decided from the free count alone lets five bulk requests
+       through, because the count holds a request only from its grant, two
+       cycles after the handshake. Six tags stay FREE, not eight, and two of
+       the grants fall inside the reserve.
+     - high
+     - The reserve is decided at the handshake from the count less the
+       requests of the two cycles before, the last of them from the pins.
+       A bulk request is accepted only when its grant leaves RESERVE tags
+       FREE. RESERVE = 0 turns the reserve off. The interface bounds the
+       edge at the pins both ways, the later one as two cycles after the
+       response of the completion that lifts the count.
+     - the reserve cases of ``+test=one_bank`` (edges at 15, 8, 6, 1 and
+       0, lift after a completion), the reserve check of every run
+   * - 2
+     - A testbench written from the interface expects 0x038 to fail with
+       apb_slverr, ID to read revision 0x01 and one handshake every fourth
+       cycle for bulk requests in one bank, all of which the revision
+       changes.
+     - high
+     - The interface has a section of its own for the revision: ID and
+       RESERVE rows, transfer and resets, the port rules with the one-bank
+       rate restated for barriers, the races and the latencies.
+     - ``+test=one_bank`` with its reserve cases, the ID check of every
+       run
+   * - 3
+     - The two statements of the ready rule disagree. After a barrier and a
+       quiet cycle at the edge of the reserve, req_ready may stay high under
+       one of them and a bulk request takes the eighth tag. Neither fixes
+       the barrier rate, and a ready formed from gates after the copy would
+       no longer come from a flip-flop.
+     - medium
+     - One level rule: within the reserve, req_ready is high exactly when a
+       bank can take the request, a barrier was presented in the cycle
+       before and no handshake took place in it. The ready register takes
+       flush_ordered from the pins, and a held barrier is accepted every
+       second cycle.
+     - the reserve cases of ``+test=one_bank`` (barrier stream, bulk after
+       a barrier), the ready check of every run
+   * - 4
+     - Nothing stated that a RESERVE write starts a transfer, whether a
+       write just after an APB reset or during a transfer wins, or what the
+       core's copy holds after a core reset.
+     - medium
+     - RESERVE travels with TIMEOUT in every configuration transfer, held
+       stable from request to acknowledge, and is used within 16 pclk
+       cycles of the write, also after an APB reset. The core's copy resets
+       to 8 with rst_n.
+     - the reserve cases of ``+test=one_bank`` (lowered value while a bulk
+       request waits, a write as the first access after presetn, each reset
+       alone with the reserve in force)
+   * - 5
+     - A workload that reaches the last tags would count the cycles in
+       which bulk requests wait at the reserve, and requests_per_cycle
+       would fall below 1.0.
+     - medium
+     - In this revision the figure counts only cycles in which the free
+       count exceeds RESERVE and four or more banks hold free tags. The
+       workload run keeps at most 640 tags in use and does not reach the
+       reserve.
+     - ``+test=workload`` and its ``requests_per_cycle`` figure
+   * - 6
+     - The change needs more flip-flops than the spare groups hold, and the
+       new ones would change the chain lengths that the scan simulation
+       checks.
+     - low
+     - Section 11.2 of the specification lists each new cell with its
+       leaf and chain: eight pclk flip-flops, two of them spares, and four
+       clk flip-flops, with chain 15 growing from 244 to 250.
+     - the revision's instance report, ``make scan-sim`` and ``make
+       layout-check`` on its netlist

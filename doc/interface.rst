@@ -791,3 +791,152 @@ expired tag, idle bank, log empty      logged within 272 cycles
 The Korhogo-MCA specification, section 11, gives the design of the two
 later revisions. Their rules at the ports are those of this document,
 marked with the revision's name.
+
+14 Revision mca_eco2
+====================
+
+The revision ``mca_eco2`` contains the first revision and withholds the
+last free tags from bulk requests (``flush_ordered`` 0), so that barriers
+always find a tag. Every rule in the sections above holds for it, those of
+the first revision included, except as given below. Korhogo-MCA specification, section 11.2, gives the design.
+
+14.1 Registers
+--------------
+
+One register is added, and ``ID`` changes its revision field. Both are
+listed below.
+
+=======  ===========  ======  ============================================  =====================
+Address  Name         Access  Fields                                        Reset
+=======  ===========  ======  ============================================  =====================
+0x000    ID           RO      [31:16] 0x4D43, [15:8] revision,              0x4D43_03nn,
+                              [7:0] NUM_BANKS                               nn = NUM_BANKS
+0x038    RESERVE      RW      [3:0] tags withheld from bulk requests        8
+=======  ===========  ======  ============================================  =====================
+
+``RESERVE`` resets with ``presetn`` only, and a core reset leaves it in
+place. A write to it completes without error, also while the core is in
+reset, and takes effect in the core as given in section 14.3. Addresses
+above 0x038 stay unmapped.
+
+14.2 Request port
+-----------------
+
+In this section a tag counts as in use from the handshake of its request,
+also when the mask is empty, and as FREE again from the cycle after the ack
+at the pin that completes it or the release that frees it. F(c) is the
+number of tags that a request in cycle c finds FREE in this count. The
+design's own count frees tags later, never earlier, so it is never above
+F(c).
+
+The reserve is in force in cycle c when ``RESERVE`` is not 0 and the
+design's count is at most ``RESERVE``, which is always the case when F(c)
+is at most ``RESERVE``. The port then follows the rules below, in addition
+to section 4.2.
+
+* A bulk request never has its handshake in a cycle c with F(c) at most
+  ``RESERVE``, so its grant leaves at least ``RESERVE`` tags FREE.
+* Within the reserve, ``req_ready`` is high in cycle c exactly when a bank
+  can take the request, ``req_valid`` was high with ``flush_ordered`` 1 in
+  cycle c-1 and no handshake took place in cycle c-1. It is still a
+  registered output.
+* A barrier held valid within the reserve is accepted every second cycle
+  while four or more banks can take requests. With free tags left in one
+  bank only, its handshakes occur exactly every fourth cycle, as in section
+  4.2. A bulk request inside the reserve waits in both cases.
+* A bulk request presented in the cycle after a barrier's handshake is not
+  accepted while the reserve stays in force.
+* A waiting bulk request may be replaced as section 4.2 allows, also by a
+  barrier, which is then accepted in the cycle after it is first presented
+  when a bank can take it.
+* When a completion raises the count above ``RESERVE``, a waiting bulk
+  request has its handshake no later than two cycles after that
+  completion's response is first valid, provided a bank can take it and no
+  command is pending (section 4.2).
+* A request with an empty mask is a bulk request like any other, and it
+  waits inside the reserve although it keeps no tag.
+
+With ``RESERVE`` at 0 the port behaves exactly as in section 4.2.
+
+14.3 Transfer and resets
+------------------------
+
+A write to ``RESERVE`` reaches the core as a write to ``TIMEOUT`` does. The
+core uses the written value no later than 16 ``pclk`` cycles after the
+write completes, also when the write is the first access after an APB
+reset. Until then it uses the value that it held before or any value
+written since. Each transfer carries ``TIMEOUT`` and ``RESERVE`` together,
+held stable until the core acknowledges it, and a write during a transfer
+is carried by the next one.
+
+The resets act on the reserve as listed below.
+
+==================  ==============================================================
+Reset               Effect on the reserve
+==================  ==============================================================
+``rst_n`` alone     The core's copy returns to 8 and every tag is FREE. The core
+                    receives the register's value no later than 32 ``pclk``
+                    cycles after ``rst_n`` rises, and ``RESERVE`` reads its kept
+                    value. A request in cycle r+4 is accepted, as in section
+                    10.3.
+``presetn`` alone   ``RESERVE`` reads 8 from the first access after the release
+                    (cycle p+3 for a setup in cycle p). The core keeps its value
+                    until the default configuration arrives (section 10.2) and
+                    then uses 8.
+==================  ==============================================================
+
+14.4 Cases where requests meet
+------------------------------
+
+The cases below are added to section 11 for this revision.
+
+.. list-table:: Outcomes of the reserve where requests meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Bulk requests held valid while the count falls to ``RESERVE``
+     - Each is accepted while its grant leaves at least ``RESERVE`` tags
+       FREE. The next one waits with exactly ``RESERVE`` tags FREE once
+       the completions in flight have freed their tags.
+   * - A barrier in the cycle after another barrier's handshake, within
+       the reserve
+     - Accepted one cycle later, so barriers are accepted every second
+       cycle while four or more banks can take requests.
+   * - A bulk request in the cycle after a barrier's handshake, within the
+       reserve
+     - Not accepted. It waits until the count passes ``RESERVE`` or it is
+       replaced.
+   * - A completion that lifts the count above ``RESERVE`` while a bulk
+       request waits
+     - The bulk request has its handshake no later than two cycles after
+       the completion's response is first valid (section 14.2).
+   * - A free and a grant in the same cycle at the edge of the reserve
+     - The count is unchanged, and no bulk request passes the reserve.
+   * - A write to ``RESERVE`` while a bulk request waits or bulk requests
+       flow
+     - The new value applies no later than 16 ``pclk`` cycles after the
+       write completes. Until then either value may apply.
+   * - A command step within the reserve
+     - ``req_ready`` is low for the step, and a held barrier is accepted in
+       the next cycle that the rules allow.
+   * - Each reset alone, with the reserve in force
+     - Section 14.3.
+
+14.5 Latencies
+--------------
+
+The latencies below are added to section 12 for this revision.
+
+=====================================  ==================================
+From                                   To
+=====================================  ==================================
+``RESERVE`` write completes            used by the core within 16 ``pclk``
+response of the completion that lifts  waiting bulk request accepted
+the count above ``RESERVE``, first     within 2 cycles
+valid
+barrier handshake in cycle h, within   next barrier handshake in cycle
+the reserve, barrier held valid        h+2, four or more banks able to
+                                       take requests
+=====================================  ==================================

@@ -868,32 +868,101 @@ protocol models, section 8.
 -------------------------
 
 The second revision, ``mca_eco2``, is pending the approval of the
-customer's firmware. The allocator withholds the last free tags from all
-but flush-ordered requests, so that bulk multicast cannot starve barriers.
-A new register ``RESERVE`` at 0x038 holds the count in bits 3:0, resets to
-8 and is read-write. Address 0x038 is unmapped in the earlier revisions.
-The value reaches the core through the configuration handshake.
-``ID.revision`` reads 0x03.
+customer's firmware and is built on the first. The allocator withholds the
+last free tags from all but flush-ordered requests, so that bulk multicast
+cannot starve barriers. A new register ``RESERVE`` at 0x038 holds the
+number of withheld tags in bits 3:0. It is read-write and resets to 8 with
+``presetn``. Address 0x038 is unmapped in the earlier revisions.
+``ID.revision`` reads 0x03. The port rules that a testbench checks are
+given in Korhogo-MCA interface, section 14.
 
-While the free-tag count is within the reserve (at most ``RESERVE``), only
-a request with ``flush_ordered`` 1 can be granted. ``req_ready`` is then
-formed from a registered copy of the presented ``flush_ordered`` bit, and
-the following rule holds. Within the reserve, ``req_ready`` is held low
-after each handshake until the newly presented request's ``flush_ordered``
-bit has been registered, and the copy clears while ``req_valid`` is low.
-In terms of edges, ``req_ready`` can rise at an edge only when the request
-presented in the cycle before that edge had ``flush_ordered`` 1 and no
-handshake took place in that cycle. Within the reserve a barrier can thus
-be accepted at most every second cycle, and a bulk request waits. The
-replacement rule of Korhogo-MCA interface, section 4.2 lets the
-replicator put a barrier in the waiting bulk request's place. Outside the
-reserve the port behaves as in the first revision.
+A grant follows its handshake by exactly two cycles and
+cannot be refused, so the reserve is decided at the handshake. Let F be
+the free-tag count of section 3.4 in cycle c-1, less the request at R0 in
+that cycle and less a handshake in cycle c-1. The reserve is in force for
+cycle c when ``RESERVE`` is not 0 and F is at most ``RESERVE``. A request
+with ``flush_ordered`` 0 therefore has its handshake only when its grant
+leaves at least ``RESERVE`` tags FREE. ``RESERVE`` = 0 turns the reserve
+off, and the port then behaves exactly as in the first revision, so a count
+that lags a free never holds a bulk request at zero.
 
-The rule stops a bulk request presented right after a barrier's handshake
-from being accepted on the barrier's registered copy. The change takes
-four flip-flops for ``RESERVE`` and its decode in the register file, and
-four for the core's copy, the ``flush_ordered`` copy with its valid bit, a
-comparison and a few gates in the allocator.
+In a cycle c in which the reserve is in force, ``req_ready`` is high
+exactly when a bank can take the request (Korhogo-MCA interface, section
+4.2), ``req_valid`` was high with ``flush_ordered`` 1 in cycle c-1, and no
+handshake took place in cycle c-1. The ``req_ready`` register takes
+``req_valid`` and ``flush_ordered`` from the pins, so it is itself the
+registered copy of the presented bit and no other flip-flop is needed. A
+bulk request presented in the cycle after a barrier's handshake is never
+accepted on that barrier's copy. A barrier held valid is accepted every
+second cycle while four or more banks can take requests, and every fourth
+cycle with free tags in one bank only. A bulk request waits, and the
+replicator may put a barrier in its place under the replacement rule of
+the interface, section 4.2.
+
+The count takes a free up to three cycles after the bank reports it, which
+sets when a waiting bulk request goes on. For a last ack at the pin in
+cycle 0 the bank reports the free at B2 (cycle 6), the count holds it in
+cycle 9, and ``req_ready`` can rise in cycle 10. ``rsp_valid`` is high no
+earlier than cycle 8, so the bulk request is accepted no later than two
+cycles after the response of the completion that lifts the count above
+``RESERVE`` is first valid, subject only to section 4.2 of the interface.
+
+The allocator compares the count with ``RESERVE``
+plus the R0 request, and with one more, both from flip-flops. The
+handshake from the pins selects one of the two compares, and the result
+gates the ready register's input with ``flush_ordered`` and ``req_valid``.
+The bank choice and the ``enough`` count of section 3.4 gain one AND at the
+register input, inside the 80 ps kept in section 10. The pin path of
+``req_valid`` gains about three gates against 455 ps left inside.
+
+The register file sends ``RESERVE`` with ``TIMEOUT`` in the
+configuration handshake of section 8.3. Each transfer carries a copy of
+both registers held stable from request to acknowledge, and a write during
+a transfer is carried by the next one. The core uses a written value no
+later than 16 ``pclk`` cycles after the write completes, also when the
+write follows an APB reset. The core's copy sits beside the ``TIMEOUT``
+copy in the core half of the register file. It resets to 8 with ``rst_n``
+and takes the register's value with the first transfer after the release.
+An APB reset leaves the core's copy in place until the default
+configuration arrives.
+
+The change adds twelve flip-flops and about 60 gates, listed
+below. The instance report of the revision's layout ECO gives the final
+count against the limit of 2% (2,093 instances).
+
+=================================  ============  =========  ====================================
+Change                             Flip-flops    Gates      Place, clock and chain
+=================================  ============  =========  ====================================
+``RESERVE`` register, decode,      8 (``pclk``)  about 20   west band: the two spare ``SDFHx1``
+read path and transfer copy                                 of its group and six new cells on
+                                                            the register file's ``pclk`` leaf,
+                                                            chain 15 from 244 to 250
+core copy of ``RESERVE``           4 (``clk``)   none       west band, new cells on the leaf of
+                                                            the ``TIMEOUT`` copy, 4 more in the
+                                                            ``clk`` chain that holds it
+reserve compares and ready gate    none          about 35   south strip beside the allocator,
+                                                            eight from its spare group
+``ID.revision`` 0x03               none          1 to 2     register file read path
+=================================  ============  =========  ====================================
+
+The twelve runs of section 12.2 run on the patched testbench, and the
+reference model checks every handshake against the reserve in each of
+them. Four runs change where the outcome changes. ``+test=errors`` takes
+0x03C in place of 0x038 as an unmapped address. In
+``+test=one_bank`` bulk requests stop at 8 FREE tags, and barriers put in
+their place take the rest and give the one-bank rate. ``+test=models`` and
+``+test=fill`` hold every tag in use with bulk requests, so they write
+``RESERVE`` = 0 first, which also covers the first revision's port.
+
+The design takes twelve runs at most, so ``+test=one_bank`` then goes on
+to the reserve's own cases (``+test=reserve`` runs them alone). They cover
+the register, the edge of the reserve at 15, 8, 6, 1 and 0, a barrier in a
+waiting bulk request's place, a barrier stream, the lift after a
+completion, a value lowered while a bulk request waits, mixed traffic while
+``RESERVE`` changes, each reset alone with the reserve in force and an
+access in the first cycle after each reset. In this revision
+``requests_per_cycle`` counts only cycles in which the free count seen at
+the pins exceeds ``RESERVE`` and at least four banks hold free tags.
 
 12 Verification plan
 ====================
