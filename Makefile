@@ -129,7 +129,7 @@ all: synth bench final handoff
 # What .ci/run calls on every landing. Each step runs even when an earlier
 # one failed, and the last line counts them. The layout goes as far as the
 # flow reaches.
-CI_STEPS ?= test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv-final equiv-fault xcheck xcheck-fault handoff-check handoff-check-bad
+CI_STEPS ?= test mca_eco1-test mca_eco2-test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv-final equiv-fault xcheck xcheck-fault handoff-check handoff-check-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
