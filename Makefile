@@ -67,6 +67,7 @@ synth: $(SYNTH_NETLIST)
 -include eco/eco.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 include tools/equiv.mk
 include checks/checks.mk
 include checks/scan.mk

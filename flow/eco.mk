@@ -1,0 +1,124 @@
+# ============================================================================
+# eco.mk : layout of the later revisions on the frozen database
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+# Each revision starts from the routed result before it: mca_eco1 from the
+# frozen layout, mca_eco2 from mca_eco1. Its patched sources stand in
+# $(BUILD)/REV/src, copied and patched by eco/eco.mk.
+ECO_LAYOUT_REVISIONS := mca_eco1 mca_eco2
+ECO_START_mca_eco1 := $(FINAL_DIR)
+ECO_START_mca_eco2 := $(BUILD)/mca_eco1/final
+
+# Views that the cone matching reads: pin directions and cell functions
+ECO_LEFS = $(KIT_LEFS)
+ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
+             OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
+
+# Sources of a revision, in the order that design.json gives
+eco_rtl = $(addprefix $(BUILD)/$(1)/src/,$(RTL_FILES))
+
+# ----------------------------------------------------------------------------
+# Targets of one revision
+# ----------------------------------------------------------------------------
+# $(eval $(call eco_layout,REV)) makes REV-synth, REV-layout, REV-stream,
+# REV-changes, REV-equiv and REV-checks.
+define eco_layout
+$(eval $(call content_stamp,$(1)-synth,$(call eco_rtl,$(1)) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk,NUM_BANKS=$(NUM_BANKS) $(RTL_FILES) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(1)-cones,flow/eco_cones.py $(BUILD)/$(1)/synth/mca.v $(ECO_START_$(1))/mca.v,$(1)))
+$(eval $(call content_stamp,$(1)-layout,flow/eco_revision.tcl $(CORNER_COMMON) $(BUILD)/$(1)/cones/edit.tcl $(ECO_START_$(1))/mca.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_SETTINGS)))
+$(eval $(call content_stamp,$(1)-stream,flow/stream.py $(BUILD)/$(1)/final/mca.def $(KIT_LEFS) $(KIT_GDS),$(KLAYOUT)))
+
+$(STAMPS)/$(1)-synth:  $(BUILD)/$(1)/src.done
+$(STAMPS)/$(1)-cones:  $(BUILD)/$(1)/synth/mca.v $(ECO_START_$(1))/mca.odb
+$(STAMPS)/$(1)-layout: $(BUILD)/$(1)/cones/edit.tcl
+$(STAMPS)/$(1)-stream: $(BUILD)/$(1)/final/mca.odb
+
+.PHONY: $(1)-synth $(1)-cones $(1)-layout $(1)-stream $(1)-changes $(1)-equiv
+.PHONY: $(1)-scan-sim $(1)-xcheck $(1)-clock-check $(1)-layout-check $(1)-route-check $(1)-checks
+
+$(1)-synth:   $(BUILD)/$(1)/synth/mca.v
+$(1)-cones:   $(BUILD)/$(1)/cones/edit.tcl
+$(1)-layout:  $(BUILD)/$(1)/final/mca.odb
+$(1)-stream:  $(BUILD)/$(1)/final/mca.gds
+$(1)-changes: $(BUILD)/$(1)/final/changes.rpt
+
+# Synthesis with the frozen design's script and settings
+$(BUILD)/$(1)/synth/mca.v: SYNTH_DIR = $(BUILD)/$(1)/synth
+$(BUILD)/$(1)/synth/mca.v: RTL_FILES := $(call eco_rtl,$(1))
+$(BUILD)/$(1)/synth/mca.v: $(STAMPS)/$(1)-synth
+	@mkdir -p $$(SYNTH_DIR)
+	@echo "synthesis $(1): log in $$(SYNTH_DIR)/synth.log"
+	@$$(SYNTH_CMD) > $$(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $$(SYNTH_DIR)/synth.log; exit 1; }
+
+# Cones that differ from the start, as an edit script
+$(BUILD)/$(1)/cones/edit.tcl: $(STAMPS)/$(1)-cones
+	@mkdir -p $$(@D)
+	@python3 flow/eco_cones.py --start $(ECO_START_$(1))/mca.v --revision $(BUILD)/$(1)/synth/mca.v \
+	  $$(addprefix --lef ,$$(ECO_LEFS)) $$(addprefix --liberty ,$$(ECO_LIBS)) --prefix $(1) --tcl $$@.new --report $$(@D)/cones.rpt \
+	  | tee $$(@D)/cones.log
+	@mv $$@.new $$@
+
+# Edit, placement, clock leaves, chains, repair, routing and fill
+$(BUILD)/$(1)/final/mca.odb: $(STAMPS)/$(1)-layout
+	@mkdir -p $(BUILD)/$(1)/route
+	@echo "layout: $(1)"
+	@$$(LAYOUT_ENV) BUILD_DIR=$(BUILD)/$(1) ECO_PREFIX=$(1) ECO_START_DB=$(ECO_START_$(1))/mca.odb \
+	  ECO_EDIT=$(BUILD)/$(1)/cones/edit.tcl taskset -c $$(PNR_CPUS) $$(PNR_CMD) flow/eco_revision.tcl \
+	  > $(BUILD)/$(1)/route/revision.log 2>&1 || { tail -30 $(BUILD)/$(1)/route/revision.log; exit 1; }
+	@grep -h -E '^(SLACK|router|edges|revision)' $(BUILD)/$(1)/route/summary.rpt
+
+$(BUILD)/$(1)/final/mca.gds: $(STAMPS)/$(1)-stream
+	@PLATFORM_DIR=$$(PLATFORM_DIR) STREAM_DEF=$(BUILD)/$(1)/final/mca.def STREAM_GDS=$$@ \
+	  STREAM_LEFS="$$(KIT_LEFS)" STREAM_CELL_GDS="$$(KIT_GDS)" STREAM_BLACK_BOXES='^fake' \
+	  $$(KLAYOUT) -zz -r flow/stream.py > $(BUILD)/$(1)/final/stream.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/stream.log; exit 1; }
+	@grep -h '^stream:' $(BUILD)/$(1)/final/stream.log
+
+# Instance changes against the start
+$(BUILD)/$(1)/final/changes.rpt: flow/eco_report.py $(BUILD)/$(1)/final/mca.odb
+	@python3 flow/eco_report.py --start $(ECO_START_$(1))/mca.def --revision $(BUILD)/$(1)/final/mca.def \
+	  --renamed $(BUILD)/$(1)/final/renamed_cells.txt --name $(1) --output $$@
+
+# ----------------------------------------------------------------------------
+# Checks of one revision
+# ----------------------------------------------------------------------------
+# The frozen design's checks, given the revision's files. The sub-makes take
+# the revision's layout as it is and never rebuild it.
+$(1)-equiv: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/synth/mca.v
+	@$$(MAKE) --no-print-directory equiv -o $(BUILD)/$(1)/final/mca.v \
+	  RTL_FILES="$(call eco_rtl,$(1))" STAMPS=$(BUILD)/$(1)/stamps EQUIV_DIR=$(BUILD)/$(1)/equiv \
+	  EQUIV_HINTS=$(BUILD)/$(1)/synth/stages EQUIV_NETLIST=$(BUILD)/$(1)/final/mca.v
+
+$(1)-scan-sim: $(BUILD)/$(1)/final/mca.odb
+	@$$(MAKE) --no-print-directory scan-sim -o $(BUILD)/place/mca.odb SCAN_SIM_DIR=$(BUILD)/$(1)/scan-sim \
+	  SCAN_SIM_DEF=$(BUILD)/$(1)/place/mca.def SCAN_SIM_CHAINS=$(BUILD)/$(1)/final/chains.txt \
+	  XCHECK_DIR=$(BUILD)/xcheck
+
+# The reset check reads the revision's RTL and synthesized netlist, as it
+# reads the frozen design's. A stitched netlist shifts unknowns out of
+# scan_out after reset, the frozen layout's as much as a revision's.
+$(1)-xcheck: $(BUILD)/$(1)/synth/mca.v
+	@$$(MAKE) --no-print-directory xcheck xcheck-gates -o $(BUILD)/$(1)/synth/mca.v \
+	  RTL_FILES="$(call eco_rtl,$(1))" XCHECK_DIR=$(BUILD)/$(1)/xcheck XCHECK_NETLIST=$(BUILD)/$(1)/synth/mca.v
+
+$(1)-clock-check: $(BUILD)/$(1)/final/mca.odb
+	@$$(CLOCK_CHECK_ENV) LAYOUT_DEF=$(BUILD)/$(1)/final/mca.def $$(OPENROAD) -no_init -exit checks/clock.tcl \
+	  > $(BUILD)/$(1)/final/clock_check.log 2>&1 || { grep -E '^(PASS|FAIL|  )' $(BUILD)/$(1)/final/clock_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL|  )' $(BUILD)/$(1)/final/clock_check.log
+
+$(1)-layout-check: $(BUILD)/$(1)/final/mca.odb
+	@PLATFORM_DIR=$$(PLATFORM_DIR) SCAN_CHAINS=$(BUILD)/$(1)/final/chains.txt FLOW_DIR=flow \
+	  LAYOUT_DEF=$(BUILD)/$(1)/place/mca.def $$(OPENROAD) -no_init -exit checks/layout.tcl \
+	  > $(BUILD)/$(1)/place/layout_check.log 2>&1 || { grep -E '^(PASS|FAIL|  )' $(BUILD)/$(1)/place/layout_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(BUILD)/$(1)/place/layout_check.log
+
+$(1)-route-check: $(BUILD)/$(1)/final/mca.odb
+	python3 checks/route_check.py $(BUILD)/$(1)/route/summary.rpt $(BUILD)/$(1)/final/mca.def signoff/pending
+
+$(1)-checks: $(1)-scan-sim $(1)-xcheck $(1)-clock-check $(1)-layout-check $(1)-route-check $(1)-equiv
+endef
+
+$(foreach revision,$(ECO_LAYOUT_REVISIONS),$(eval $(call eco_layout,$(revision))))
