@@ -95,8 +95,8 @@ LEF        ``mca.lef``                       abstract of 269.136 by 181.44 um wi
                                              the ``VDD`` and ``VSS`` pins on M9
 Liberty    ``mca_SS.lib``, ``mca_TT.lib``,   timing model of the func mode at each corner
            ``mca_FF.lib``
-SPEF       ``mca_SS.spef``, ``mca_TT.spef``, extracted parasitics of the routed block
-           ``mca_FF.spef``
+SPEF       ``mca_SS.spef``,                  extracted parasitics of the routed block
+           ``mca_TT.spef``, ``mca_FF.spef``
 SDC        ``mca.sdc``                       func mode constraints in ps and fF, as written after the
                                              committed constraints are read
 =========  ================================  ============================================================
@@ -199,3 +199,48 @@ The neighbors must also keep these rules of Korhogo-MCA interface:
   (section 4.4),
 * the replicator replaces a waiting request only under the rule of
   section 4.2, and never drops ``req_valid`` before the handshake.
+
+10 Revisions
+============
+
+Three netlists of the block exist: the frozen design and the two later
+revisions of Korhogo-MCA specification, section 11. Software tells them
+apart by ``ID.revision`` at address 0x000, as listed below.
+
+==============  ===============  ========================================================
+Revision        ``ID.revision``  Change at the ports
+==============  ===============  ========================================================
+frozen design   0x01             none
+``mca_eco1``    0x02             an ack with status RETRY leaves its bit set, and the
+                                 egress port sends another ack later
+``mca_eco2``    0x03             ``mca_eco1``, and the allocator withholds the last
+                                 ``RESERVE`` free tags from requests with
+                                 ``flush_ordered`` 0
+==============  ===============  ========================================================
+
+``RESERVE`` is a read-write register at 0x038 in ``mca_eco2`` only. Its
+bits 3:0 hold the count, which resets to 8 with ``presetn`` and reaches the
+core through the configuration transfer, and the core's copy resets to 8
+with ``rst_n``. A value of 0 turns the reserve off, and the block then
+behaves as ``mca_eco1``. The earlier revisions leave 0x038 unmapped. The
+rules of the request port within the reserve are those of Korhogo-MCA
+interface, section 14. A replicator must therefore be able to replace a
+waiting bulk request by a barrier (section 4.2 of that document).
+
+The revisions change no pin, clock, reset, port budget or power feed
+point. Each is an ECO on the routed layout before it, with the clock tree
+unchanged, so the abstract pins, the outline, the clock insertion and the
+power figures of sections 4, 6 to 8 hold for all three within the
+figures of their run records. New flip-flops sit on existing clock leaves
+and scan chains, so the chain lengths of section 5 change by at most the
+new flip-flops of each revision, as its run record gives.
+
+Each revision's views are built into a folder of its own by ``make
+mca_eco1-handoff`` and ``make mca_eco2-handoff``, in ``build/mca_eco1/handoff``
+and ``build/mca_eco2/handoff``, with the same files as section 6, and
+``make mca_eco1-handoff-check`` and ``make mca_eco2-handoff-check`` hold
+them to the revision's netlist and layout. A chip takes the views of one
+revision only: the netlist, GDS, LEF, Liberty, SPEF and SDC of different
+folders do not mix. The Liberty models, SPEF and every figure on a path
+through an SRAM rest on the macros' typical-only views and are estimates,
+as for the frozen design.

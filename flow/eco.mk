@@ -24,7 +24,7 @@ eco_rtl = $(addprefix $(BUILD)/$(1)/src/,$(RTL_FILES))
 # Targets of one revision
 # ----------------------------------------------------------------------------
 # $(eval $(call eco_layout,REV)) makes REV-synth, REV-layout, REV-stream,
-# REV-changes, REV-equiv and REV-checks.
+# REV-changes, REV-equiv, REV-handoff and REV-checks.
 define eco_layout
 $(eval $(call content_stamp,$(1)-synth,$(call eco_rtl,$(1)) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk,NUM_BANKS=$(NUM_BANKS) $(RTL_FILES) $(TOOL_VERSIONS)))
 $(eval $(call content_stamp,$(1)-cones,flow/eco_cones.py $(BUILD)/$(1)/synth/mca.v $(ECO_START_$(1))/mca.v,$(1)))
@@ -117,6 +117,18 @@ $(1)-layout-check: $(BUILD)/$(1)/final/mca.odb
 
 $(1)-route-check: $(BUILD)/$(1)/final/mca.odb
 	python3 checks/route_check.py $(BUILD)/$(1)/route/summary.rpt $(BUILD)/$(1)/final/mca.def signoff/pending
+
+# Hand-off views of the revision in $(BUILD)/REV/handoff, made by the frozen
+# design's hand-off rules from the revision's final stage
+ECO_HANDOFF_$(1) = $$(MAKE) --no-print-directory BUILD=$(BUILD)/$(1) \
+  -o $(BUILD)/$(1)/final/mca.odb -o $(BUILD)/$(1)/final/mca.v -o $(BUILD)/$(1)/final/mca.gds
+
+.PHONY: $(1)-handoff $(1)-handoff-check
+$(1)-handoff: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/final/mca.gds
+	@$$(ECO_HANDOFF_$(1)) handoff
+
+$(1)-handoff-check: $(1)-handoff
+	@$$(ECO_HANDOFF_$(1)) handoff-check
 
 $(1)-checks: $(1)-scan-sim $(1)-xcheck $(1)-clock-check $(1)-layout-check $(1)-route-check $(1)-equiv
 endef

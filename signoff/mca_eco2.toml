@@ -15,10 +15,40 @@ source = "build/mca_eco2/src"
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-# The layout part follows in the revision's layout stage: [files] with the
-# synthesized netlist and the ECO's routed layout, the [frozen] table against
-# the frozen database, and the goal on the instances that the change adds
-# or moves.
+# The revision's synthesized netlist and its routed layout, from make
+# mca_eco2-synth, mca_eco2-layout and mca_eco2-stream.
+[files]
+synth = "build/mca_eco2/synth/mca.v"
+def   = "build/mca_eco2/final/mca.def"
+gds   = "build/mca_eco2/final/mca.gds"
+
+# The routed layout of mca_eco1 is the start. The except lists are the files
+# removed_cells.txt and added_flops.txt that the layout stage writes, which
+# repeat exactly at eight threads: the gates that the patch leaves without
+# a load, the spare flip-flops that take new registers' names, the fillers
+# under new cells, and the twelve new RESERVE flip-flops on existing clock
+# leaves.
+[frozen]
+start  = "build/mca_eco1/final/mca.def"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "mca_eco2 is a functional change on the routed layout of mca_eco1"
+except = [
+  "FILLER*",
+  "u_regs.u_apb.config_reserve*", "u_regs.u_apb.reserve_reg*", "u_regs.u_core.barrier_reserve*",
+  "_108466_", "_131713_", "_131718_", "_131719_", "_131720_", "_131721_",
+  "_131722_", "_131723_", "_131724_", "_131725_", "_131801_", "_131802_",
+  "_134260_", "_158420_", "_180145_", "_180146_", "mca_eco1_g107", "mca_eco1_g108",
+  "mca_eco1_g109", "mca_eco1_g111", "mca_eco1_g114", "mca_eco1_g115", "mca_eco1_g116", "mca_eco1_g119",
+  "mca_eco1_g120", "mca_eco1_g121",
+  "spare_regs_flop1", "spare_regs_flop0",
+]
+
+# The revision's own bar: at most 2% of the start's 124,806 placed standard
+# cells (taps, fillers and SRAMs aside) added, removed, resized or moved.
+[[goal]]
+figure = "instance_changes"
+value  = "cells_added + cells_removed + cells_resized + cells_moved"
+max    = 2496
 
 # ----------------------------------------------------------------------------
 # Modes
