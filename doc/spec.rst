@@ -535,14 +535,14 @@ buses, and the macros reach M8 through their own M7 straps. The M5 straps
 are 2.7 um apart because the rails are thin and the row ends beside the
 SRAM halos would otherwise lie up to 5 um from a strap.
 
-The whole sign-off run on the routed layout of run r10 gave the figures
+The whole sign-off run on the routed layout of run r12 gave the figures
 below.
 
 ======  ==========  ========  ========  ==========================================
 Net     Drop (mV)   Drop      Limit     Worst point
 ======  ==========  ========  ========  ==========================================
-VDD     17.9        2.56%     3%        SRAM clock buffer, (228.9, 121.2)
-VSS     16.6        2.38%     3%        clock tap of the north tiles, (178.8, 122.6)
+VDD     18.5        2.64%     3%        logic cell near an SRAM, (228.7, 121.2)
+VSS     17.0        2.42%     3%        SRAM clock buffer, (178.7, 85.3)
 ======  ==========  ========  ========  ==========================================
 
 The first grid, with M8 and M9 stripes of 1.6 um at 10.8 um and the
@@ -790,6 +790,13 @@ one buffer on an ack input, and run r11 needed none.
 
 11 Later revisions
 ==================
+
+The netlist is frozen at commit 66ec29a, whose clean rebuild is run r12.
+``make synth`` gives the frozen netlist and ``make final`` the frozen
+routed database at eight threads, and both revisions start from that
+database. The RTL, constraints and stage scripts of the frozen design
+stay as they are in later commits, so the database rebuilds to the same
+files.
 
 Two functional changes follow netlist freeze, and both revisions ship. The
 frozen RTL and scripts stay as they are. Each change is a script on the

@@ -3,16 +3,16 @@ mca,bench_acks_per_bank_cycle,1.599
 mca,bench_cycles,7692
 mca,bench_last_ack_latency_cycles,8
 mca,bench_requests_per_cycle,1
-mca,cell_area_um2,18981
+mca,cell_area_um2,18863.9
 mca,core_area_um2,46904.2
 mca,die_area_um2,48832
 mca,excepted_endpoints,1024
 mca,exceptions,9
-mca,hold_slack_ns,0.011879
+mca,hold_slack_ns,0.014345
 mca,max_delays_ns,5.8
 mca,period_ns,0.8
-mca,power_mw,283.993
-mca,setup_slack_ns,0.002661
-mca,synth_cells,104626
+mca,power_mw,285.477
+mca,setup_slack_ns,0.02805
+mca,synth_cells,102835
 mca,timed_endpoints,103994
-mca,wire_length_um,1.03467e+06
+mca,wire_length_um,985424
