@@ -25,6 +25,9 @@ r08  10 banks, 104,656 cells  eco        +12.6  0       +10.5  0         0    28
 r09  10 banks, 104,656 cells  eco        +14.7  0       +10.2  0         0    28,121 (60%)
 r10  10 banks, 104,656 cells  eco        +1.1   0       +12.5  0         0    28,358 (60%)
 r11  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
+r12  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
+r13  mca_eco1 on r12          eco route  +24.9  0       +15.0  0         0    n/a
+r14  mca_eco2 on r13          eco route  +25.0  0       +9.3   0         0    n/a
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -52,3 +55,7 @@ flow runs that mended what it found.
   whole sign-off run, recorded in signoff.csv.
 * r11_setup_margin.rst: the cause of the thin setup margin, the repair
   aim that restores it, and the encoder without its take-hit path.
+* r12_release.rst: the clean rebuild of commit 66ec29a, its whole sign-off
+  run (SIGNOFF PASS, recorded in signoff.csv) and the netlist freeze.
+* r13_mca_eco1.rst: revision mca_eco1 as an ECO on the frozen layout.
+* r14_mca_eco2.rst: revision mca_eco2 as an ECO on mca_eco1's layout.
