@@ -91,15 +91,30 @@ size: $(SYNTH_NETLIST)
 early: $(EARLY_STAGE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) -j $(THREADS) --out $(BUILD)/signoff/early
 
-# The whole sign-off run, then the project's own checks of what the
-# command does not measure.
-OWN_CHECKS := layout-check scan-sim clock-check route-check xcheck equiv-final handoff-check
+# The whole sign-off run of each level, then the project's own checks of
+# what the command does not measure, one level at a time: a whole run takes
+# about 90 minutes at -j 4, and only one fits in memory. A level that fails
+# does not stop the next; the last line counts the levels that passed.
+OWN_CHECKS      := layout-check scan-sim clock-check route-check xcheck equiv-final handoff-check
+OWN_CHECKS_mca  := $(OWN_CHECKS)
+SIGNOFF_LEVELS  := mca $(ECO_LAYOUT_REVISIONS)
+SIGNOFF_CONFIG_mca := $(SIGNOFF_CONFIG)
+$(foreach rev,$(ECO_LAYOUT_REVISIONS),$(eval SIGNOFF_CONFIG_$(rev) := signoff/$(rev).toml))
+$(foreach rev,$(ECO_LAYOUT_REVISIONS),$(eval OWN_CHECKS_$(rev) := $(rev)-checks $(rev)-changes $(rev)-handoff-check))
 
 SIGNOFF_FLAGS ?=
 
-signoff: $(SYNTH_NETLIST) final handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+signoff: $(SYNTH_NETLIST) final handoff \
+         $(foreach rev,$(ECO_LAYOUT_REVISIONS),$(rev)-synth $(rev)-stream $(rev)-changes $(rev)-handoff)
+	@failed=""; \
+	$(foreach level,$(SIGNOFF_LEVELS),\
+	echo "signoff: level $(level)"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$(level)) -j 4 $(SIGNOFF_FLAGS) || failed="$$failed $(level):signoff"; \
+	for check in $(OWN_CHECKS_$(level)); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $(level):$$check"; \
+	done; ) \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level signed off and every own check passed"
 
 # ============================================================================
 # Routed layout
@@ -130,7 +145,9 @@ all: synth bench final handoff
 # What .ci/run calls on every landing. Each step runs even when an earlier
 # one failed, and the last line counts them. The layout goes as far as the
 # flow reaches.
-CI_STEPS ?= test mca_eco1-test mca_eco2-test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv-final equiv-fault xcheck xcheck-fault handoff-check handoff-check-bad
+CI_STEPS ?= test mca_eco1-test mca_eco2-test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv-final equiv-fault xcheck xcheck-fault handoff-check handoff-check-bad \
+            mca_eco1-layout mca_eco1-route-check mca_eco1-changes \
+            mca_eco2-layout mca_eco2-route-check mca_eco2-changes
 
 ci:
 	@passed=0; failed=0; failures=""; \
