@@ -31,9 +31,12 @@ the revision's cone, built back from the endpoint until it reaches nets
 whose signature, or its complement, some net of the start carries; those
 nets are taken from the start, a complement through a new inverter.
 
-Equal signatures are taken as equal functions. A difference that no
-pattern shows would keep an old cone, and the equivalence check of the
-routed revision against its RTL is what proves the result. Gates of the
+Equal signatures are taken as equal functions, except at an endpoint
+that reads a new register: it keeps its copy unless the solver proved it
+under the kept patches, since a difference that needs a whole mask word to
+line up is shown by no pattern. A difference that no pattern shows at an
+endpoint that reads no new register would keep an old cone, and the
+equivalence check of the routed revision is what proves the result. Gates of the
 start that lose all their loads are removed. Registers are matched by name
 alone, and a register, port or SRAM pin that the revision names and the
 start lacks stops the script.
@@ -822,6 +825,7 @@ def main():
 
     start_scan = scan_inputs(start, start_value)
     patch_loads = []
+    proven_ends = set()
     barred = set()
     for attempt in range(10):
         chosen = sorted(set(patch_of.values()))
@@ -863,6 +867,7 @@ def main():
             if not bad_nets:
                 start, start_value, start_ends = trial, trial_value, trial_ends
                 patch_loads = rewired
+                proven_ends = set(checked)
                 print(f"eco_cones: {len(checked)} endpoints and scan inputs under {len(chosen)} patches proven")
                 break
             # Such an endpoint is copied instead, with every endpoint that
@@ -902,9 +907,15 @@ def main():
         patch_of = {}
     patches = sorted(set(patch_of.values())) if patch_of else []
     # A patch on a shared net may also give other changed endpoints their
-    # revision signature, and those need no copy.
+    # revision signature, and those need no copy. An endpoint that reads a
+    # new register keeps its copy unless the solver proved it under the kept
+    # patches: its signature may equal the start's only because no pattern
+    # shows the difference, as for a RETRY on a mask's last set bit.
+    def end_net(end):
+        return revision.find(end[1]) if end[0] == "<port>" else revision.insts[end[0]][1].get(end[1])
     changed = [end for end in changed
-               if end[0] in added_holders or start_ends.get(end) != revision_ends[end]]
+               if end[0] in added_holders or start_ends.get(end) != revision_ends[end]
+               or (new_leaves(end_net(end)) and end not in proven_ends)]
 
     # ------------------------------------------------------------------------
     # Nets of the start by signature

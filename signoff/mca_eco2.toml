@@ -33,14 +33,13 @@ start  = "build/mca_eco1/final/mca.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "mca_eco2 is a functional change on the routed layout of mca_eco1"
 except = [
-  "FILLER*",
-  "u_regs.u_apb.config_reserve*", "u_regs.u_apb.reserve_reg*", "u_regs.u_core.barrier_reserve*",
-  "_108466_", "_131713_", "_131718_", "_131719_", "_131720_", "_131721_",
-  "_131722_", "_131723_", "_131724_", "_131725_", "_131801_", "_131802_",
-  "_134260_", "_158420_", "_180145_", "_180146_", "mca_eco1_g107", "mca_eco1_g108",
-  "mca_eco1_g109", "mca_eco1_g111", "mca_eco1_g114", "mca_eco1_g115", "mca_eco1_g116", "mca_eco1_g119",
-  "mca_eco1_g120", "mca_eco1_g121",
-  "spare_regs_flop1", "spare_regs_flop0",
+  "FILLER*", "u_regs.u_apb.config_reserve*", "u_regs.u_apb.reserve_reg*", "u_regs.u_core.barrier_reserve*", "_108466_", "_131713_",
+  "_131718_", "_131719_", "_131720_", "_131721_", "_131722_", "_131723_",
+  "_131724_", "_131725_", "_131726_", "_131727_", "_131728_", "_131729_",
+  "_131731_", "_131732_", "_131733_", "_131734_", "_131801_", "_131802_",
+  "_131803_", "_131804_", "_131806_", "_131807_", "_134260_", "_158420_",
+  "_180145_", "_180146_", "mca_eco1_g121", "mca_eco1_g122", "mca_eco1_g123", "mca_eco1_g125",
+  "mca_eco1_g128", "mca_eco1_g129", "mca_eco1_g130", "mca_eco1_g133", "mca_eco1_g134", "mca_eco1_g135",
 ]
 
 # The revision's own bar: at most 2% of the start's 124,806 placed standard
