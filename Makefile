@@ -147,7 +147,9 @@ all: synth bench final handoff
 # flow reaches.
 CI_STEPS ?= test mca_eco1-test mca_eco2-test synth place layout-check layout-check-bad scan-sim scan-sim-fault early final route-check route-check-bad clock-check clock-check-bad equiv-final equiv-fault xcheck xcheck-fault handoff-check handoff-check-bad \
             mca_eco1-layout mca_eco1-route-check mca_eco1-changes \
-            mca_eco2-layout mca_eco2-route-check mca_eco2-changes
+            mca_eco2-layout mca_eco2-route-check mca_eco2-changes \
+            mca_eco1-frozen-check mca_eco2-frozen-check frozen-check-bad \
+            mca_eco1-equiv mca_eco2-equiv
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -130,7 +130,25 @@ $(1)-handoff: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/final/mca.gds
 $(1)-handoff-check: $(1)-handoff
 	@$$(ECO_HANDOFF_$(1)) handoff-check
 
-$(1)-checks: $(1)-scan-sim $(1)-xcheck $(1)-clock-check $(1)-layout-check $(1)-route-check $(1)-equiv
+# The except list of signoff/REV.toml against the lists that the layout
+# stage writes
+.PHONY: $(1)-frozen-check
+$(1)-frozen-check: $(BUILD)/$(1)/final/mca.odb
+	@python3 flow/frozen_except.py --config signoff/$(1).toml --final $(BUILD)/$(1)/final --check
+
+$(1)-checks: $(1)-frozen-check $(1)-scan-sim $(1)-xcheck $(1)-clock-check $(1)-layout-check $(1)-route-check $(1)-equiv
 endef
 
 $(foreach revision,$(ECO_LAYOUT_REVISIONS),$(eval $(call eco_layout,$(revision))))
+
+# A configuration whose except list lacks one removed cell must be refused.
+.PHONY: frozen-check-bad
+frozen-check-bad: $(BUILD)/mca_eco1/final/mca.odb tests/cases/frozen_except_drop.sed
+	@mkdir -p $(BUILD)/frozen-check-bad
+	@sed -f tests/cases/frozen_except_drop.sed signoff/mca_eco1.toml > $(BUILD)/frozen-check-bad/mca_eco1.toml
+	@if cmp -s signoff/mca_eco1.toml $(BUILD)/frozen-check-bad/mca_eco1.toml; then \
+	  echo "frozen-check-bad: the case changed nothing"; exit 1; fi
+	@if python3 flow/frozen_except.py --config $(BUILD)/frozen-check-bad/mca_eco1.toml \
+	     --final $(BUILD)/mca_eco1/final --check; then \
+	  echo "frozen-check-bad: FAIL, a list without a removed cell was accepted"; exit 1; fi
+	@echo "frozen-check-bad: the list without a removed cell was refused"
