@@ -11,7 +11,8 @@ its final folder:
                      register's name, and fillers under new cells
   added_flops.txt    the new flip-flops on existing clock leaves
 
-Fillers are listed as the one pattern "FILLER*". New flip-flops are listed
+Fillers are left out: the frozen check does not count them as changes, and
+it refuses an entry that matches no change. New flip-flops are listed
 by the patterns already in the list (a name such as gen_bank[0]... holds
 brackets, which a pattern reads as a set), and each new flip-flop must match
 one of them. Every other entry is replaced by the removed cells, sorted.
@@ -48,7 +49,7 @@ def main():
     if not listing:
         sys.exit(f"frozen_except: the [frozen] table of {options.config} has no except list")
     old = re.findall(r'"([^"]*)"', listing.group(1))
-    patterns = [entry for entry in old if "*" in entry and entry != "FILLER*"]
+    patterns = [entry for entry in old if "*" in entry and not entry.startswith("FILLER")]
 
     def read(name):
         try:
@@ -63,7 +64,7 @@ def main():
     if unmatched:
         sys.exit("frozen_except: new flip-flops that no pattern of the list matches: " + ", ".join(unmatched))
 
-    entries = ["FILLER*"] + patterns + removed
+    entries = patterns + removed
     lines = []
     for index in range(0, len(entries), 6):
         lines.append("  " + ", ".join(f'"{entry}"' for entry in entries[index:index + 6]) + ",")

@@ -22,33 +22,34 @@ synth = "build/mca_eco1/synth/mca.v"
 def   = "build/mca_eco1/final/mca.def"
 gds   = "build/mca_eco1/final/mca.gds"
 
-# The frozen routed layout is the start. The except lists are the files
-# removed_cells.txt and added_flops.txt that the layout stage writes, which
-# repeat exactly at eight threads: the gates that the patch leaves without
-# a load, the spare flip-flops that take the new registers' names, the
-# fillers under new cells, and the new flip-flops on existing clock leaves.
+# The frozen routed layout is the start. The except list is written by
+# flow/frozen_except.py from the files removed_cells.txt and added_flops.txt
+# that the layout stage writes, which repeat exactly at eight threads: the
+# gates that the patch leaves without a load, the spare flip-flops that take
+# the new registers' names, and the new flip-flops on existing clock leaves.
+# Fillers are not listed, since the frozen check does not count them.
 [frozen]
 start  = "build/final/mca.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "mca_eco1 is a functional change on the frozen routed layout"
 except = [
-  "FILLER*", "*.b0_retry*", "_123211_", "_131735_", "_131736_", "_131737_",
-  "_131738_", "_131838_", "_131839_", "_131840_", "_131842_", "_131843_",
-  "_131844_", "_131845_", "_131846_", "_144369_", "_157571_", "_157866_",
-  "_167331_", "_169999_", "_170004_", "_170006_", "_170289_", "_170290_",
-  "_170291_", "_170292_", "_170293_", "_170294_", "_170295_", "_170296_",
-  "_170297_", "_170298_", "_170368_", "_172778_", "_174447_", "_174820_",
-  "_174824_", "_175661_", "_175662_", "_175663_", "_175664_", "_175665_",
-  "_175666_", "_175667_", "_175668_", "_175672_", "_176016_", "_176017_",
-  "_176024_", "_176025_", "_177200_", "_177202_", "_177324_", "_177325_",
-  "_177326_", "_177328_", "_177329_", "_177330_", "_177331_", "_177332_",
-  "_177333_", "_177334_", "_177335_", "_177336_", "_177410_", "_179295_",
-  "_179296_", "_179297_", "_179298_", "_179299_", "_179361_", "_179362_",
-  "_179363_", "_179364_", "_179365_", "_179368_", "_180286_", "_180787_",
-  "_180788_", "_180789_", "_180826_", "_180827_", "_180828_", "_180829_",
-  "_181733_", "_181734_", "_181784_", "_181785_", "_181796_", "_181797_",
-  "spare_bank0_flop1", "spare_bank1_flop0", "spare_bank1_flop1", "spare_bank3_flop0", "spare_bank4_flop0", "spare_bank5_flop1",
-  "spare_bank6_flop0", "spare_bank7_flop0", "spare_bank8_flop0", "spare_bank9_flop0",
+  "*.b0_retry*", "_123211_", "_131735_", "_131736_", "_131737_", "_131738_",
+  "_131838_", "_131839_", "_131840_", "_131842_", "_131843_", "_131844_",
+  "_131845_", "_131846_", "_144369_", "_157571_", "_157866_", "_167331_",
+  "_169999_", "_170004_", "_170006_", "_170289_", "_170290_", "_170291_",
+  "_170292_", "_170293_", "_170294_", "_170295_", "_170296_", "_170297_",
+  "_170298_", "_170368_", "_172778_", "_174447_", "_174820_", "_174824_",
+  "_175661_", "_175662_", "_175663_", "_175664_", "_175665_", "_175666_",
+  "_175667_", "_175668_", "_175672_", "_176016_", "_176017_", "_176024_",
+  "_176025_", "_177200_", "_177202_", "_177324_", "_177325_", "_177326_",
+  "_177328_", "_177329_", "_177330_", "_177331_", "_177332_", "_177333_",
+  "_177334_", "_177335_", "_177336_", "_177410_", "_179295_", "_179296_",
+  "_179297_", "_179298_", "_179299_", "_179361_", "_179362_", "_179363_",
+  "_179364_", "_179365_", "_179368_", "_180286_", "_180787_", "_180788_",
+  "_180789_", "_180826_", "_180827_", "_180828_", "_180829_", "_181733_",
+  "_181734_", "_181784_", "_181785_", "_181796_", "_181797_", "spare_bank0_flop1",
+  "spare_bank1_flop0", "spare_bank1_flop1", "spare_bank3_flop0", "spare_bank4_flop0", "spare_bank5_flop1", "spare_bank6_flop0",
+  "spare_bank7_flop0", "spare_bank8_flop0", "spare_bank9_flop0",
 ]
 
 # The revision's own bar: at most 2% of the start's 124,037 placed standard

@@ -22,24 +22,24 @@ synth = "build/mca_eco2/synth/mca.v"
 def   = "build/mca_eco2/final/mca.def"
 gds   = "build/mca_eco2/final/mca.gds"
 
-# The routed layout of mca_eco1 is the start. The except lists are the files
-# removed_cells.txt and added_flops.txt that the layout stage writes, which
-# repeat exactly at eight threads: the gates that the patch leaves without
-# a load, the spare flip-flops that take new registers' names, the fillers
-# under new cells, and the twelve new RESERVE flip-flops on existing clock
-# leaves.
+# The routed layout of mca_eco1 is the start. The except list is written by
+# flow/frozen_except.py from the files removed_cells.txt and added_flops.txt
+# that the layout stage writes, which repeat exactly at eight threads: the
+# gates that the patch leaves without a load and the twelve new RESERVE
+# flip-flops on existing clock leaves. Fillers are not listed, since the
+# frozen check does not count them.
 [frozen]
 start  = "build/mca_eco1/final/mca.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "mca_eco2 is a functional change on the routed layout of mca_eco1"
 except = [
-  "FILLER*", "u_regs.u_apb.config_reserve*", "u_regs.u_apb.reserve_reg*", "u_regs.u_core.barrier_reserve*", "_108466_", "_131713_",
-  "_131718_", "_131719_", "_131720_", "_131721_", "_131722_", "_131723_",
-  "_131724_", "_131725_", "_131726_", "_131727_", "_131728_", "_131729_",
-  "_131731_", "_131732_", "_131733_", "_131734_", "_131801_", "_131802_",
-  "_131803_", "_131804_", "_131806_", "_131807_", "_134260_", "_158420_",
-  "_180145_", "_180146_", "mca_eco1_g121", "mca_eco1_g122", "mca_eco1_g123", "mca_eco1_g125",
-  "mca_eco1_g128", "mca_eco1_g129", "mca_eco1_g130", "mca_eco1_g133", "mca_eco1_g134", "mca_eco1_g135",
+  "u_regs.u_apb.config_reserve*", "u_regs.u_apb.reserve_reg*", "u_regs.u_core.barrier_reserve*", "_108466_", "_131713_", "_131718_",
+  "_131719_", "_131720_", "_131721_", "_131722_", "_131723_", "_131724_",
+  "_131725_", "_131726_", "_131727_", "_131728_", "_131729_", "_131731_",
+  "_131732_", "_131733_", "_131734_", "_131801_", "_131802_", "_131803_",
+  "_131804_", "_131806_", "_131807_", "_134260_", "_158420_", "_180145_",
+  "_180146_", "mca_eco1_g121", "mca_eco1_g122", "mca_eco1_g123", "mca_eco1_g125", "mca_eco1_g128",
+  "mca_eco1_g129", "mca_eco1_g130", "mca_eco1_g133", "mca_eco1_g134", "mca_eco1_g135",
 ]
 
 # The revision's own bar: at most 2% of the start's 124,806 placed standard
