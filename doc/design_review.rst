@@ -413,7 +413,33 @@ The findings that concern ``mca_eco2`` are listed below, most severe first.
        checks.
      - low
      - Section 11.2 of the specification lists each new cell with its
-       leaf and chain: eight pclk flip-flops, two of them spares, and four
-       clk flip-flops, with chain 15 growing from 244 to 250.
+       leaf and chain: eight pclk flip-flops and four clk flip-flops on
+       existing leaves, with chain 15 growing from 244 to 252 (run r15).
      - the revision's instance report, ``make scan-sim`` and ``make
        layout-check`` on its netlist
+
+The layout of the revisions was checked after runs r13 and r14, and one
+finding concerns the ECO flow itself.
+
+.. list-table:: Findings on the revisions' layout
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - In the routed ``mca_eco1`` of run r13, bank 9's ``m_respond`` kept
+       the frozen cone, so a RETRY on a tag's last set bit would complete
+       the tag. The cone step had dropped that endpoint from its copies
+       when the solver refused its patch, because random patterns showed
+       no difference there. The equivalence job against the RTL gave no
+       answer and hid it; an equivalence run with registers paired by name
+       against the revision's synthesized netlist found it.
+     - high
+     - An endpoint that reads a new register keeps its copy unless the
+       solver proved it under the kept patches (run r15). Both routed
+       revisions are now proven equal to their RTL.
+     - ``make mca_eco1-equiv`` and ``make mca_eco2-equiv`` in CI

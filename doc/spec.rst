@@ -933,22 +933,25 @@ and takes the register's value with the first transfer after the release.
 An APB reset leaves the core's copy in place until the default
 configuration arrives.
 
-The change adds twelve flip-flops and about 60 gates, listed
-below. The instance report of the revision's layout ECO gives the final
-count against the limit of 2% (2,093 instances).
+The change adds twelve flip-flops and the gates listed below. The
+instance report of the revision's layout ECO gives the final count: on
+run r15, 135 instances added and 38 removed against the limit of 2% of
+the start's placed standard cells (2,496 instances).
 
 =================================  ============  =========  ====================================
 Change                             Flip-flops    Gates      Place, clock and chain
 =================================  ============  =========  ====================================
-``RESERVE`` register, decode,      8 (``pclk``)  about 20   west band: the two spare ``SDFHx1``
-read path and transfer copy                                 of its group and six new cells on
-                                                            the register file's ``pclk`` leaf,
-                                                            chain 15 from 244 to 250
-core copy of ``RESERVE``           4 (``clk``)   none       west band, new cells on the leaf of
-                                                            the ``TIMEOUT`` copy, 4 more in the
-                                                            ``clk`` chain that holds it
-reserve compares and ready gate    none          about 35   south strip beside the allocator,
-                                                            eight from its spare group
+``RESERVE`` register, decode,      8 (``pclk``)  about 20   west band: new cells on the register
+read path and transfer copy                                 file's ``pclk`` leaf (the group's two
+                                                            spare ``SDFHx1`` lie beyond the 40 um
+                                                            reach of the layout stage), chain 15
+                                                            from 244 to 252
+core copy of ``RESERVE``           4 (``clk``)   none       new cells on the ``clk`` leaves nearest
+                                                            the ``TIMEOUT`` copy, one or two more
+                                                            in each of chains 3, 4 and 5
+reserve compares and ready gate    none          about 35   south strip beside the allocator;
+                                                            two spare gates in reach take new
+                                                            gates (run r15)
 ``ID.revision`` 0x03               none          1 to 2     register file read path
 =================================  ============  =========  ====================================
 

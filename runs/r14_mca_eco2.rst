@@ -2,6 +2,13 @@
 Run r14: mca_eco2 on mca_eco1's layout
 ======================================
 
+.. note::
+
+   Later finding (run r15): this layout carried a fault of the cone step.
+   ``m_respond`` of bank 9 kept the frozen cone, so a RETRY on a tag's
+   last set bit would have completed the tag there. The figures below
+   are this run's; run r15 gives those of the mended layouts.
+
 1 Change
 ========
 
