@@ -28,6 +28,8 @@ r11  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28
 r12  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
 r13  mca_eco1 on r12          eco route  +24.9  0       +15.0  0         0    n/a
 r14  mca_eco2 on r13          eco route  +25.0  0       +9.3   0         0    n/a
+r15  mca_eco1 on r12          eco route  +25.5  0       +14.9  0         0    n/a
+r15  mca_eco2 on r15 eco1     eco route  +25.5  0       +9.7   0         0    n/a
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -59,3 +61,5 @@ flow runs that mended what it found.
   run (SIGNOFF PASS, recorded in signoff.csv) and the netlist freeze.
 * r13_mca_eco1.rst: revision mca_eco1 as an ECO on the frozen layout.
 * r14_mca_eco2.rst: revision mca_eco2 as an ECO on mca_eco1's layout.
+* r15_revisions.rst: the fault of the cone step that r13 and r14 carried,
+  both revisions rebuilt, proven equal to their RTL and signed off.
