@@ -177,7 +177,11 @@ placement, crossings, grid, frozen (7 of 7) and equiv when the machine
 stopped, about 20 minutes in, and left no report. ``signoff run
 signoff/mca_eco2.toml --only frozen,goals`` passed frozen and the goal of
 at most 2,496 instance changes, with 173 counted. ``mca_eco2`` is not
-signed off; signoff/pending lists it.
+signed off; signoff/pending listed it.
+
+Run r16 made both whole runs again on a clean checkout of commit 76d3fb4,
+whose layouts repeat this run's, and both ended in SIGNOFF PASS
+(runs/r16_signoff.rst).
 
 8 What was not run
 ==================
@@ -187,5 +191,6 @@ model``, ``make mca_eco1-model``, ``make mca_eco2-model``): every model
 passes and every broken variant gives a counterexample. The spoiled-copy
 runs of ``mca_eco1`` (``make mca_eco1-bench-fault``) failed in all five
 cases as they must; those of ``mca_eco2`` were stopped with the machine
-after the first cases had failed as they must, and were not finished.
+after the first cases had failed as they must, and were finished beside
+run r16 (all 15 fail as they must).
 No ``--release`` run was made on any level.

@@ -30,6 +30,9 @@ r13  mca_eco1 on r12          eco route  +24.9  0       +15.0  0         0    n/
 r14  mca_eco2 on r13          eco route  +25.0  0       +9.3   0         0    n/a
 r15  mca_eco1 on r12          eco route  +25.5  0       +14.9  0         0    n/a
 r15  mca_eco2 on r15 eco1     eco route  +25.5  0       +9.7   0         0    n/a
+r16  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
+r16  mca_eco1 on r16 (clean)  eco route  +25.5  0       +14.9  0         0    n/a
+r16  mca_eco2 on r16 eco1     eco route  +25.5  0       +9.7   0         0    n/a
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -62,4 +65,6 @@ flow runs that mended what it found.
 * r13_mca_eco1.rst: revision mca_eco1 as an ECO on the frozen layout.
 * r14_mca_eco2.rst: revision mca_eco2 as an ECO on mca_eco1's layout.
 * r15_revisions.rst: the fault of the cone step that r13 and r14 carried,
-  both revisions rebuilt, proven equal to their RTL and signed off.
+  both revisions rebuilt and proven equal to their RTL.
+* r16_signoff.rst: make signoff on a clean checkout, all three levels,
+  both revisions signed off.

@@ -34,3 +34,21 @@ mca_eco1,setup_slack_ns,0.026655
 mca_eco1,synth_cells,101531
 mca_eco1,timed_endpoints,104014
 mca_eco1,wire_length_um,994863
+mca_eco2,bench_acks_per_bank_cycle,1.599
+mca_eco2,bench_cycles,7692
+mca_eco2,bench_last_ack_latency_cycles,8
+mca_eco2,bench_requests_per_cycle,1
+mca_eco2,cell_area_um2,18942.1
+mca_eco2,core_area_um2,46904.2
+mca_eco2,die_area_um2,48832
+mca_eco2,excepted_endpoints,1040
+mca_eco2,exceptions,9
+mca_eco2,hold_slack_ns,0.009052
+mca_eco2,instance_changes,173
+mca_eco2,max_delays_ns,5.8
+mca_eco2,period_ns,0.8
+mca_eco2,power_mw,285.547
+mca_eco2,setup_slack_ns,0.028527
+mca_eco2,synth_cells,101386
+mca_eco2,timed_endpoints,104062
+mca_eco2,wire_length_um,998250
