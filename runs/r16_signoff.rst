@@ -1,6 +1,6 @@
-==============================================================
-Run r16: all three levels from a clean checkout, signed off
-==============================================================
+======================================================================
+Run r16: make signoff from a clean checkout, both revisions signed off
+======================================================================
 
 1 What ran
 ==========
@@ -175,8 +175,9 @@ final netlist with the RTL (exit 0, 24 s) and the hand-off check.
 4 Not checked
 =============
 
-* Release runs: ``signoff run signoff/mca_eco2.toml --release`` was running
-  when this was written; release 1.0 is not made (signoff/pending).
+* Release runs: only ``mca_eco2`` has one (section 5). ``mca_eco1``'s was
+  running when this was written, and ``mca`` has none, so release 1.0 is
+  not made (signoff/pending).
 * The rtl check of each revision notes that it is not a full proof: 3 of
   78,051 compare points of ``mca_eco2`` and 5 of 78,015 of ``mca_eco1``
   rest on 20,000 random cycles, all of them bits of the register file's
@@ -188,3 +189,33 @@ final netlist with the RTL (exit 0, 24 s) and the hand-off check.
   mca_eco2-bench-fault`` ran beside this run on the same sources and all
   15 cases failed as they must; ``mca_eco1``'s 5 cases had failed as they
   must in run r15.
+
+5 Release run of mca_eco2
+=========================
+
+``signoff run signoff/mca_eco2.toml --release -j 4`` ran on the same
+build, after the whole runs above, in 76 minutes. It ended in SIGNOFF
+PASS with 30 checks passed: the 29 of the whole run and record, which
+compared the run's 18 main figures with the ones that run r16 wrote to
+runs/signoff.csv and found every one equal::
+
+   PASS  drc          3 of 3 items passed, 4390 s
+   PASS  mutants      2 of 2 items passed, 4582 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mca_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars failed nothing. What the run reported beyond its items
+are its notes, the same as the whole run's: the rtl check rests 3
+compare points on random cycles (above); the reset input ``rst_n`` is
+taken as listed in its crossing entry and not verified; paths, power and
+IR drop through the SRAMs are estimates from typical-only views; the
+power run has no cell delays, so glitch power is left out; one set of RC
+rules serves both corners; the DRC deck ran on 103 of 513 windows, and
+117,016 markers in 17 rules that stock blocks break too were not judged;
+the flow's SDC names the flow's own constraints file, which the main mode
+does not list; and nets with a non-default rule were held to the LEF's
+spacing. Mode shift was not searched by crossings.
+

@@ -66,5 +66,5 @@ flow runs that mended what it found.
 * r14_mca_eco2.rst: revision mca_eco2 as an ECO on mca_eco1's layout.
 * r15_revisions.rst: the fault of the cone step that r13 and r14 carried,
   both revisions rebuilt and proven equal to their RTL.
-* r16_signoff.rst: make signoff on a clean checkout, all three levels,
-  both revisions signed off.
+* r16_signoff.rst: make signoff on a clean checkout, both revisions
+  signed off, and the release run of mca_eco2.
