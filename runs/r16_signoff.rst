@@ -175,9 +175,8 @@ final netlist with the RTL (exit 0, 24 s) and the hand-off check.
 4 Not checked
 =============
 
-* Release runs: only ``mca_eco2`` has one (section 5). ``mca_eco1``'s was
-  running when this was written, and ``mca`` has none, so release 1.0 is
-  not made (signoff/pending).
+* Release runs: ``mca_eco2`` and ``mca_eco1`` have one each (section 5);
+  ``mca`` has none, so release 1.0 is not made (signoff/pending).
 * The rtl check of each revision notes that it is not a full proof: 3 of
   78,051 compare points of ``mca_eco2`` and 5 of 78,015 of ``mca_eco1``
   rest on 20,000 random cycles, all of them bits of the register file's
@@ -219,3 +218,9 @@ the flow's SDC names the flow's own constraints file, which the main mode
 does not list; and nets with a non-default rule were held to the LEF's
 spacing. Mode shift was not searched by crossings.
 
+``signoff run signoff/mca_eco1.toml --release -j 4`` followed on the same
+build, in 78 minutes, and ended in SIGNOFF PASS with 30 checks passed,
+record among them, with the same notes (5 of its rtl compare points rest
+on random cycles)::
+
+   SIGNOFF PASS mca_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
