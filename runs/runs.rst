@@ -33,6 +33,9 @@ r15  mca_eco2 on r15 eco1     eco route  +25.5  0       +9.7   0         0    n/
 r16  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
 r16  mca_eco1 on r16 (clean)  eco route  +25.5  0       +14.9  0         0    n/a
 r16  mca_eco2 on r16 eco1     eco route  +25.5  0       +9.7   0         0    n/a
+r17  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
+r17  mca_eco1 on r17 (clean)  eco route  +25.5  0       +14.9  0         0    n/a
+r17  mca_eco2 on r17 eco1     eco route  +25.5  0       +9.7   0         0    n/a
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -68,3 +71,5 @@ flow runs that mended what it found.
   both revisions rebuilt and proven equal to their RTL.
 * r16_signoff.rst: make signoff on a clean checkout, both revisions
   signed off, and the release run of mca_eco2.
+* r17_release.rst: make signoff on a clean checkout of the release
+  commit, all three levels signed off and recorded, and the release runs.
