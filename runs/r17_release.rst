@@ -225,18 +225,31 @@ found all 18 recorded figures equal::
 Its release bars failed nothing and left no check unrun, and its notes
 are the whole run's notes line for line.
 
-``mca_eco1`` has no release run on this build yet: at about 50 minutes a
-run, one at a time, it did not fit before the session's landing time. Its
-release run of run r16, on a build of commit 76d3fb4 whose sources equal
-the release commit's, passed (SIGNOFF PASS, 30 passed, record among
-them), but that build is not the release commit's, so release 1.0 is not
-marked until ``signoff run signoff/mca_eco1.toml --release`` passes on a
-build of commit 0ac02fd (signoff/pending).
+``signoff run signoff/mca_eco1.toml --release -j 4`` ran last, alone on
+the same build, from 00:51 to 01:38 UTC on the next day (47 minutes), with
+the build and runs/signoff.csv as the runs above had left them. It ended in
+SIGNOFF PASS with 30 checks passed: the 29 of the whole run and record,
+which found all 18 recorded figures equal::
+
+   PASS  drc          3 of 3 items passed, 2683 s
+   PASS  mutants      2 of 2 items passed, 2832 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mca_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report states a release run with no check left unrun, its release
+bars failed nothing, and its 29 notes equal the whole run's notes of
+``mca_eco1`` line for line.
+
+With this run, each of the three levels has passed ``signoff run
+--release`` on the build of a clean checkout of the release commit, and
+release 1.0 is made at commit 0ac02fd.
 
 6 Not checked
 =============
 
-* ``mca_eco1``'s release run on the release commit's build (section 5).
 * The DRC deck ran on the command's own sample of 103 of the die's 513
   windows in every run.
 * The spoiled-copy runs of the revisions and the protocol models are not
