@@ -53,7 +53,8 @@ Clock      Func period  Source                           Entry and tree
 =========  ===========  ===============================  ==========================================
 ``clk``    800 ps       chip clock spine, the switch     west edge at the southwest corner on M6,
                         clock of the 320-bit flit bus    insertion within 380 ps, skew within 60 ps
-                                                         (299.8 ps and 35.1 ps measured)
+                                                         (343.4 ps and 32.7 ps at the SS corner in
+                                                         run r17, frozen design)
 ``pclk``   5 ns         chip APB clock, asynchronous     west edge on M4, own small tree
                         to ``clk``
 =========  ===========  ===============================  ==========================================
