@@ -587,6 +587,151 @@ module mca_tb;
   endtask
 
   // ==========================================================================
+  // Crossbar round robin on every wait
+  // ==========================================================================
+  // Lanes L-1, L and L+1 send to one bank together, each a probe and then two
+  // acks of the anchor tag, once in one cycle and once with lane L-1 a cycle
+  // behind. A lone ack on lane L+1 just before moves the bank's pointer past
+  // that lane, so that the first pick passes over L+1. Each probe is the last
+  // ack of a tag of its own and answers on a response lane of its own, and
+  // nothing else in the case answers, so a probe's response shows how long it
+  // waited in its slot. The bank takes an ack in every cycle of that wait,
+  // because no request is in flight, it holds at most three responses and it
+  // was idle just before, so no scrub slot is forced (Korhogo-MCA interface,
+  // sections 5.4 and 8). With two other lanes, a wait of three cycles means
+  // that one of them was taken twice ahead of the probe, which the round-robin
+  // bound forbids (Korhogo-MCA interface, section 4.3).
+  localparam int RR_WAIT_LIMIT = 2;
+  localparam int RR_FILLERS    = 2;
+  localparam int RR_LAGS       = 2;
+
+  // every lane is a probe in three cases of each lag in every bank
+  localparam int RR_PROBES_PER_LANE = 3 * RR_LAGS;
+
+  task automatic round_robin_waits();
+    int          anchor[MAX_BANKS];
+    int          probe_tag[MAX_BANKS][ACK_LANES][$];
+    logic [17:0] probe_txn[MAX_BANKS][ACK_LANES][$];
+    logic [17:0] request_txn[$];
+    int          request_lane[$];
+    logic [63:0] anchor_mask;
+    int          lanes[3];
+    int          tags[3];
+    logic [17:0] txns[3];
+    longint      sent[3];
+    longint      start;
+    longint      seen;
+    int          tag;
+    int          bank;
+    int          lacking;
+    int          missing;
+    int          waited;
+    int          worst;
+    int          cases;
+    int          tries;
+    bit          left;
+    logic [17:0] txn;
+
+    // one anchor tag in every bank, destination 3 held back
+    anchor_mask = 64'h1 << 3;
+    for (int l = 0; l < ACK_LANES; l++) anchor_mask |= 64'h1 << (4 * l + 2);
+    for (int b = 0; b < MAX_BANKS; b++) anchor[b] = -1;
+    tries = 0;
+    do begin
+      one_tag(5'd9, anchor_mask, tag, txn);
+      if (anchor[tag >> 8] < 0) anchor[tag >> 8] = tag;
+      left = 1'b0;
+      for (int b = 0; b < model.num_banks; b++) if (anchor[b] < 0) left = 1'b1;
+      tries++;
+    end while (left && tries < 4 * model.num_banks);
+    if (left) model.fail("round-robin waits: no anchor tag in some bank");
+
+    // Probe tags hold one destination of their lane and answer on response
+    // lane L mod 4, which differs for any three neighbor lanes. The bank of a
+    // grant is the allocator's choice, so each round asks for every lane that
+    // some bank still lacks and keeps what fits.
+    missing = 1;
+    for (int round = 0; round < 4 && missing != 0; round++) begin
+      request_txn.delete();
+      request_lane.delete();
+      for (int l = 0; l < ACK_LANES; l++) begin
+        lacking = 0;
+        for (int b = 0; b < model.num_banks; b++)
+          if (RR_PROBES_PER_LANE - probe_tag[b][l].size() > lacking)
+            lacking = RR_PROBES_PER_LANE - probe_tag[b][l].size();
+        for (int k = 0; k < lacking * model.num_banks; k++) begin
+          request_txn.push_back(u_req.push(1'b0, 5'(8 * (l % RSP_LANES) + l / RSP_LANES), 64'h1 << (4 * l + 1)));
+          request_lane.push_back(l);
+        end
+      end
+      foreach (request_txn[i]) begin
+        wait_grant(request_txn[i], tag);
+        bank = tag >> 8;
+        if (probe_tag[bank][request_lane[i]].size() < RR_PROBES_PER_LANE) begin
+          probe_tag[bank][request_lane[i]].push_back(tag);
+          probe_txn[bank][request_lane[i]].push_back(request_txn[i]);
+        end
+      end
+      missing = 0;
+      for (int b = 0; b < model.num_banks; b++)
+        for (int l = 0; l < ACK_LANES; l++)
+          if (probe_tag[b][l].size() < RR_PROBES_PER_LANE) missing++;
+    end
+    if (missing != 0) model.fail($sformatf("round-robin waits: %0d lane and bank pairs without their probe tags", missing));
+
+    cases = 0;
+    worst = 0;
+    for (int b = 0; b < model.num_banks && missing == 0 && !left; b++) begin
+      for (int middle = 0; middle < ACK_LANES; middle++) begin
+        for (int lag = 0; lag < RR_LAGS; lag++) begin
+          lanes[0] = (middle + ACK_LANES - 1) % ACK_LANES;
+          lanes[1] = middle;
+          lanes[2] = (middle + 1) % ACK_LANES;
+          for (int k = 0; k < 3; k++) begin
+            tags[k] = probe_tag[b][lanes[k]].pop_front();
+            txns[k] = probe_txn[b][lanes[k]].pop_front();
+          end
+
+          // pointer above the three lanes, then the three lanes
+          start = cycle + 2;
+          u_ack.push_ack(anchor[b], 4 * lanes[2] + 2, ACK_OK, start);
+          for (int k = 0; k < 3; k++) begin
+            sent[k] = start + 4 + ((k == 0) ? lag : 0);
+            u_ack.push_ack(tags[k], 4 * lanes[k] + 1, ACK_OK, sent[k]);
+            for (int f = 0; f < RR_FILLERS; f++) u_ack.push_ack(anchor[b], 4 * lanes[k] + 2, ACK_OK, sent[k]);
+          end
+
+          // A probe must leave in its planned cycle, because its wait is
+          // counted from there. The lagging lane is looked at last.
+          for (int n = 1; n <= 3; n++) begin
+            wait (cycle >= sent[n % 3]);
+            if (u_ack.last_sent[lanes[n % 3]] != sent[n % 3])
+              model.fail($sformatf("round-robin waits: probe on lane %0d went out in cycle %0d, planned %0d",
+                                   lanes[n % 3], u_ack.last_sent[lanes[n % 3]], sent[n % 3]));
+          end
+
+          for (int k = 0; k < 3; k++) begin
+            wait_response(txns[k], seen);
+            waited = int'(seen - sent[k]) - 8;
+            if (waited > worst) worst = waited;
+            if (waited > RR_WAIT_LIMIT)
+              model.fail($sformatf("latency: round-robin bound broken: bank %0d lane %0d waited %0d cycles in its slot beside lanes %0d and %0d (lag %0d), so one of them was taken twice ahead of it",
+                                   b, lanes[k], waited, lanes[(k + 1) % 3], lanes[(k + 2) % 3], lag));
+          end
+          rr_settle(8, "round-robin waits");
+          cases++;
+        end
+      end
+    end
+    if (cases != RR_LAGS * ACK_LANES * model.num_banks)
+      model.fail($sformatf("round-robin waits: %0d of %0d cases run", cases, RR_LAGS * ACK_LANES * model.num_banks));
+    $display("latency: round-robin waits, %0d cases of three lanes, probes waited at most %0d cycles", cases, worst);
+
+    free_all_tags();
+    wait_until_idle(4000, "round-robin waits");
+  endtask
+
+  // ==========================================================================
   // Test: latency
   // ==========================================================================
   task automatic expect_latency(logic [17:0] txn, longint last_ack, int cycles, string what);
@@ -649,6 +794,7 @@ module mca_tb;
     wait_cycles(20);
 
     round_robin_bound();
+    round_robin_waits();
 
     finish_checks("latency");
     $display("FIGURE last_ack_latency_cycles %0d", first_latency);
