@@ -443,3 +443,171 @@ finding concerns the ECO flow itself.
        solver proved it under the kept patches (run r15). Both routed
        revisions are now proven equal to their RTL.
      - ``make mca_eco1-equiv`` and ``make mca_eco2-equiv`` in CI
+
+5 Review of mca_eco3
+====================
+
+The specification of revision ``mca_eco3`` (Korhogo-MCA specification,
+section 11.3, and Korhogo-MCA interface, section 15) was reviewed before
+its layout, against the requirement, the interface and the specification
+alone, by working concrete cases through them. Its findings are listed
+below, most severe first. The fixes of findings 3 and 4 follow what the
+revision's layout work settled afterwards.
+
+.. list-table:: Findings on mca_eco3
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - RESERVE = 8 with 2,551 tags in use, and an empty-mask bulk request
+       has its handshake in cycle h. The interface kept its tag in use for
+       good, so from about h+9 the pin count F(c) stays at 8 while the
+       design's count is 9, and the status rule required bit 3 to read 1
+       where the design correctly reads 0.
+     - high
+     - The interface, section 14.2, counts the tag of an empty-mask request
+       FREE again from the cycle after its handshake, and states that the
+       design takes it back no later than the cycle after its response is
+       first valid (h+9 without contention). The specification, section
+       11.2, gives the same cycle.
+     - ``+test=reserve_status`` (empty-mask request at the edge of the
+       reserve)
+   * - 2
+     - RESERVE = 8 with the count at 8, and the last late ack of a RETIRED
+       tag frees it in cycle 0 without a response. The lag was bounded only
+       for frees with a response, so no read could be required to show 0,
+       and a design that never counted such frees would pass.
+     - medium
+     - A late count F'(c) frees a tag from the cycle after its response is
+       first valid, from cycle 9 after the last ack to a RETIRED tag
+       without contention, and after a release from the first read that
+       returns STATUS.cmd_busy at 0. Bit 3 must read 0 when F'(c) stays
+       above RESERVE throughout the read's span (interface, section 15.2).
+     - ``+test=reserve_status`` (last ack of a RETIRED tag and a release
+       at the edge of the reserve)
+   * - 3
+     - RESERVE = 0 with 2,559 tags in use and a bulk handshake in cycle
+       c-1. The compare that the handshake selects is true, and if it were
+       the sampled net, STATUS.reserve would read 1 with the reserve off.
+     - medium
+     - The sample is the allocator's compare for a cycle without a
+       handshake, already gated by RESERVE not 0 (``within_idle``), which
+       the layout also needs for setup. The specification, section 11.3,
+       derives what it means at the pins and lists its gates. RESERVE = 0
+       never sets it.
+     - ``+test=reserve_status`` (RESERVE = 0 with all but one tag in use
+       and bulk handshakes running), the equivalence check of the
+       revision's routed netlist
+   * - 4
+     - The revision took the west band group's spare flip-flops, which
+       section 11.2 placed beyond the 40 um reach, and its cones need more
+       gates than one group holds. No table of cones, wire length or slack
+       backed the claim of zero instance changes.
+     - medium
+     - The specification, section 11.3, lists every cone with its function
+       and its spare cells, 29 from six groups. The 40 um reach is the
+       base-layer ECO stage's rule for taking a spare in place of a new
+       cell, and a metal-only change joins spares by wires of up to about
+       130 um. The crossing falls under the maximum delay of section 8.1,
+       and the sign-off configuration names the two spare flip-flops among
+       the qualified crossings. The setup reasons for the idle compare and
+       the bank 2 flip-flop are given with the slacks of the dry runs.
+     - the revision's layout stage and its run record, the equivalence
+       check of its routed netlist
+   * - 5
+     - IRQ_ENABLE = 0x2 and a reserve of about 2 pclk cycles is sampled
+       once. apb_irq is high for 3 cycles, and the handler's STATUS read 40
+       cycles later shows bits 2 and 3 at 0. A lasting reserve holds the
+       level, and nothing said how software acknowledges it.
+     - low
+     - The interface, section 15.3, states that both bits at 0 after an
+       interrupt mean a reserve that has ended, and that software
+       acknowledges a lasting reserve by clearing IRQ_ENABLE[1] and polls
+       bit 3 before it sets the bit again.
+     - none (text only)
+   * - 6
+     - RESERVE = 15 with the count at 12, then presetn alone. The core
+       switches to 8 at an unstated cycle, reads between about p+16 and
+       p+34 may follow either value, and the text still said that reads
+       from p+16 follow the status rules and that the reserve is not
+       disturbed.
+     - low
+     - The core uses 8 no later than cycle p+16, reads set up from cycle
+       p+32 follow RESERVE = 8, and a STATUS read set up in cycle p
+       returns 0 in bit 3 (interface, section 15.4).
+     - ``+test=apb_reset``
+   * - 7
+     - presetn falls just after pclk edge q. apb_irq is cleared through
+       its input at edge q+1, so it can still be 1 in cycle q, where the
+       text said 0 while presetn is low.
+     - low
+     - The interface, sections 10.2 and 15.3, gives 0 from the first pclk
+       edge after presetn falls until the synchronizer releases, for
+       apb_ready, apb_slverr and apb_rdata as well.
+     - ``+test=apb_reset``
+   * - 8
+     - presetn is held low for 1,000 pclk cycles. The first load after the
+       release carries a sample launched before the reset, about 1,000
+       cycles older than the read, so the age bound of interface section 6
+       fails. The exception was stated for the reserve bit only.
+     - low
+     - The interface, section 10.2, states the exception for every
+       snapshot field. A read set up before cycle p+16 returns 0, the older
+       state or state within the bound, and reads set up from cycle p+16 on
+       obey the bound.
+     - ``+test=apb_reset``
+   * - 9
+     - 15 ns is 18.75 clk cycles, so launches three pclk cycles apart fall
+       18 or 19 clk cycles apart, not 19 to 25. A round can also lose an
+       edge to the clocks' phase and the crossing delays, not only to a
+       metastable capture.
+     - low
+     - A round takes three to five pclk cycles (15 to 25 ns), because the
+       core's part can cost one edge through phase and crossing delays and
+       a metastable capture in the APB half one more, so launches fall 18
+       to 32 clk cycles apart (specification, section 11.3).
+     - none (text only)
+   * - 10
+     - With IRQ_ENABLE[1] at 0, the exact timing of apb_irq against a read
+       also binds the timeout term, for which section 8 gave only the
+       snapshot delay. The write rule assumed that a write lands in its
+       completing cycle, and a check against STATUS needed LOG_TAG.valid
+       and STATUS.log_valid to be one copy.
+     - low
+     - The interface states in section 4.5 that a write takes effect in its
+       completing cycle, in section 6 that the two valid bits are one copy,
+       and in section 15.3 that the timeout term has this timing in every
+       revision.
+     - none (text only)
+   * - 11
+     - The interface jumped from section 12 to section 14, the port table
+       called apb_irq a timeout interrupt, a RESERVE write was said not to
+       clear the bit and then to end the reserve, and "either value"
+       ignored several writes within 32 pclk cycles.
+     - low
+     - Section 13 of the interface gives the revision ``mca_eco1``, whose
+       rules stand in the earlier sections. The port table cites sections
+       8 and 15.3, the write does not clear the bit at once, and sections
+       14.4 and 15.5 allow the old value or any value written since.
+     - none (text only)
+   * - 12
+     - The specification, section 12.2, named no case and no run for
+       ``mca_eco3``.
+     - low
+     - Section 12.2 lists the revision's cases and the run that each
+       joins, within the twelve runs.
+     - none (text only)
+   * - 13
+     - With the block idle, FREE_TAGS is exact and equals the design's
+       count, so bit 3 must equal FREE_TAGS <= RESERVE with RESERVE not 0,
+       and no rule said so. While traffic runs, FREE_TAGS 9 beside bit 3
+       at 1 with RESERVE 8 is correct and was not explained.
+     - low
+     - The interface, section 15.2, states the idle rule and that the two
+       reads may disagree by the tags of a few cycles while traffic runs.
+     - ``+test=reserve_status`` (FREE_TAGS beside the bit in an idle time)

@@ -22,10 +22,10 @@ most. A tag is 12 bits wide, {bank[3:0], index[7:0]}.
 Every output is driven straight from a flip-flop. All ports are active
 high except the two resets.
 
-Three revisions ship, told apart by ``ID.revision`` (section 6): the first
-revision, ``mca_eco1`` and ``mca_eco2``. A rule marked with a revision's
-name holds in that revision and the later ones, and replaces the unmarked
-rule that it names. Unmarked rules hold in all three.
+Four revisions are told apart by ``ID.revision`` (section 6): the first
+revision, ``mca_eco1``, ``mca_eco2`` and ``mca_eco3``. A rule marked with a
+revision's name holds in that revision and the later ones, and replaces the
+unmarked rule that it names. Unmarked rules hold in all four.
 
 2 Ports
 =======
@@ -61,7 +61,7 @@ apb_wdata     32     in    pclk   west       2 ns    write data
 apb_rdata     32     out   pclk   west       2 ns    read data
 apb_ready     1      out   pclk   west       2 ns    access complete
 apb_slverr    1      out   pclk   west       2 ns    access failed (section 4.5)
-apb_irq       1      out   pclk   west       2 ns    timeout interrupt (section 8)
+apb_irq       1      out   pclk   west       2 ns    interrupt (sections 8 and 15.3)
 scan_en       1      in    both   west       2 ns    1 in shift mode, 0 in func mode
 scan_in       16     in    both   west       2 ns    chains 0 to 14 on clk, chain 15 on pclk
 scan_out      16     out   both   west       2 ns    chains 0 to 14 on clk, chain 15 on pclk
@@ -286,7 +286,9 @@ high. The access completes in the second access cycle, which gives one wait
 state, so an access whose setup cycle is s completes in cycle s+2.
 ``apb_ready`` is high for that one cycle, with ``apb_rdata`` and
 ``apb_slverr``. ``apb_rdata`` holds the read value in the completing cycle
-of a read and is 0 otherwise.
+of a read and is 0 otherwise. A write takes effect in the register file in
+its completing cycle, so the register holds the written value from that
+cycle on, and a read set up in any later cycle returns it.
 
 An access completes with ``apb_slverr`` 1 and has no effect in these cases:
 
@@ -432,8 +434,8 @@ Address  Name         Access  Fields                                        Rese
 ``core_ready`` is 1 while the core is out of reset and has received the
 configuration. A write of 0 to ``TIMEOUT.limit`` stores 1. A write to
 ``LOG_TAG`` with bit 31 at 0 completes without error and has no effect.
-The revision field reads 0x01 in the first revision, 0x02 in ``mca_eco1``
-and 0x03 in ``mca_eco2``.
+The revision field reads 0x01 in the first revision, 0x02 in ``mca_eco1``,
+0x03 in ``mca_eco2`` and 0x04 in ``mca_eco3``.
 
 The counters, the log, ``STATUS.log_valid`` and ``FREE_TAGS`` live in the
 core and are read through a snapshot that is refreshed continuously. A read
@@ -441,7 +443,10 @@ returns core state that is at most 16 ``pclk`` cycles older than its setup
 cycle. A counter shows an event up to three ``clk`` cycles after the event,
 which lies well inside that bound. ``FREE_TAGS`` is exact once the block is idle, where it equals
 ``NUM_BANKS`` x 256 minus the tags in use. While traffic runs it may lag by
-the tags of a few cycles.
+the tags of a few cycles. ``LOG_TAG.valid`` and ``STATUS.log_valid`` are
+read from one copy, so both show the same state of the log. The first
+snapshot after an APB reset is an exception to the age bound (section
+10.2).
 
 A write to ``TIMEOUT`` reaches the core no later than 16 ``pclk`` cycles
 after the write completes. The core also receives the configuration after
@@ -589,9 +594,11 @@ the block. A testbench resets its models of these neighbors with it.
 10.2 APB reset alone
 --------------------
 
-While ``presetn`` is low and until its synchronizer releases,
-``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``apb_irq`` are 0, so an
-access waits. Every register returns to its reset value and
+From the first ``pclk`` edge after ``presetn`` falls until its synchronizer
+releases, ``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``apb_irq`` are
+0, so an access waits. These outputs are registered and cleared through
+their inputs, so each can still hold its old value in the ``pclk`` cycle in
+which ``presetn`` falls. Every register returns to its reset value and
 ``STATUS.cmd_busy`` clears. A command written before ``presetn`` fell and
 still busy is either executed once or dropped, and which one is free.
 
@@ -599,10 +606,19 @@ The core keeps running on its current configuration, and traffic is not
 disturbed. The core half of the configuration handshake waits until the
 APB side is out of reset, and the core then receives the default
 configuration within the delay of section 6. The counters, the log and the
-free count live in the core and are kept. They read as 0 until the
-snapshot refreshes, and read their kept values 16 ``pclk`` cycles after
-the release. ``apb_irq`` rises again if the log is still valid, because
-``IRQ_ENABLE`` resets to 1. ``STATUS.core_ready`` reads 1 again no later
+free count live in the core and are kept. They read as 0 until the first
+snapshot after the release is loaded.
+
+That first snapshot can carry core state from shortly before ``presetn``
+fell or from the time it was low, because the core's launch waited for an
+acknowledge that the reset withheld. Its state is taken no earlier than 16
+``pclk`` cycles before ``presetn`` fell, but after a long reset it is far
+older than the age bound of section 6. For ``presetn`` high from cycle p
+(section 10.3), a read set up before cycle p+16 returns 0, that older
+state or state within the age bound, and reads set up from cycle p+16 on
+obey the age bound again. This holds for every field that is read through
+the snapshot, and ``apb_irq`` follows the same copies. ``apb_irq`` rises
+again if the log is still valid, because ``IRQ_ENABLE`` resets to 1. ``STATUS.core_ready`` reads 1 again no later
 than 32 ``pclk`` cycles after ``presetn`` rises.
 
 10.3 First cycle after a reset
@@ -788,9 +804,16 @@ core event                             visible to APB reads and
 expired tag, idle bank, log empty      logged within 272 cycles
 =====================================  ==================================
 
-The Korhogo-MCA specification, section 11, gives the design of the two
-later revisions. Their rules at the ports are those of this document,
-marked with the revision's name.
+13 Revision mca_eco1
+====================
+
+The revision ``mca_eco1`` lets an ack with status RETRY leave its bit set,
+and the egress port sends the copy's ack again later. The change acts
+inside the ack processing of the first revision, so its rules stand in the
+sections above, each marked with the revision's name: sections 3.1, 5.2,
+5.3, 7, 11 and 12. ``ID.revision`` reads 0x02 (section 6). The later
+revisions have sections of their own, and Korhogo-MCA specification,
+section 11, gives the design of all three.
 
 14 Revision mca_eco2
 ====================
@@ -823,11 +846,14 @@ above 0x038 stay unmapped.
 -----------------
 
 In this section a tag counts as in use from the handshake of its request,
-also when the mask is empty, and as FREE again from the cycle after the ack
-at the pin that completes it or the release that frees it. F(c) is the
-number of tags that a request in cycle c finds FREE in this count. The
+and as FREE again from the cycle after the ack at the pin that completes it
+or the release that frees it. A request with an empty mask has neither, so
+its tag counts as FREE again from the cycle after its handshake. F(c) is
+the number of tags that a request in cycle c finds FREE in this count. The
 design's own count frees tags later, never earlier, so it is never above
-F(c).
+F(c). It takes back the tag of an empty-mask request no later than the
+cycle after that request's response is first valid (cycle h+9 for a
+handshake in cycle h without contention).
 
 The reserve is in force in cycle c when ``RESERVE`` is not 0 and the
 design's count is at most ``RESERVE``, which is always the case when F(c)
@@ -917,7 +943,8 @@ The cases below are added to section 11 for this revision.
    * - A write to ``RESERVE`` while a bulk request waits or bulk requests
        flow
      - The new value applies no later than 16 ``pclk`` cycles after the
-       write completes. Until then either value may apply.
+       write completes. Until then the old value or any value written since
+       may apply.
    * - A command step within the reserve
      - ``req_ready`` is low for the step, and a held barrier is accepted in
        the next cycle that the rules allow.
@@ -939,4 +966,263 @@ valid
 barrier handshake in cycle h, within   next barrier handshake in cycle
 the reserve, barrier held valid        h+2, four or more banks able to
                                        take requests
+=====================================  ==================================
+
+15 Revision mca_eco3
+====================
+
+The revision ``mca_eco3`` contains ``mca_eco2`` and shows its reserve to
+software, as a status bit and as a second source of ``apb_irq``. Every rule
+in the sections above holds for it, those of the earlier revisions
+included, except as given below. The two new bits exist in this revision
+only. The earlier revisions read both as 0, and there ``IRQ_ENABLE[1]``
+ignores writes. With ``IRQ_ENABLE[1]`` at 0, every port and register
+behaves exactly as in ``mca_eco2``, apart from ``ID`` and ``STATUS[3]``.
+Korhogo-MCA specification, section 11.3, gives the design.
+
+15.1 Registers
+--------------
+
+Three registers change, as listed below. The fields marked ``mca_eco3``
+are the revision's own.
+
+=======  ===========  ======  ============================================  =====================
+Address  Name         Access  Fields                                        Reset
+=======  ===========  ======  ============================================  =====================
+0x000    ID           RO      [31:16] 0x4D43, [15:8] revision,              0x4D43_04nn,
+                              [7:0] NUM_BANKS                               nn = NUM_BANKS
+0x004    STATUS       RO      [3] reserve (``mca_eco3``), [2] log_valid,    0
+                              [1] cmd_busy, [0] core_ready
+0x00C    IRQ_ENABLE   RW      [1] reserve interrupt enable (``mca_eco3``),  0x0000_0001
+                              [0] timeout interrupt enable
+=======  ===========  ======  ============================================  =====================
+
+``IRQ_ENABLE[1]`` resets with ``presetn`` only, and a core reset leaves it
+in place. A write to ``IRQ_ENABLE`` writes both bits and completes without
+error, also while the core is in reset. ``STATUS.reserve`` is a copy of
+core state, read through the snapshot of section 6 like ``FREE_TAGS``, and
+the same copy drives the reserve term of ``apb_irq``.
+
+15.2 Reserve status
+-------------------
+
+``STATUS.reserve`` shows whether the reserve of section 14.2 holds bulk
+requests back. The core samples it at every snapshot launch, and a read
+returns the sample of one ``clk`` cycle that is at most 16 ``pclk`` cycles
+older than the read's setup cycle. The sample of cycle c is 1 only when
+the reserve is in force in cycle c. It already counts as FREE the tags that
+the design's count takes back in cycle c, so it can be 0 in a cycle of the
+reserve in which the count takes a free.
+
+The rules at the pins use two counts. F(c) is the count of section 14.2,
+which frees each tag early. F'(c) counts a tag as in use from the handshake
+of its request in the same way, and frees it late, as listed below.
+
+==========================================  ==============================================
+Tag freed by                                FREE in F'(c) from
+==========================================  ==============================================
+a completion with a response, that of a     the cycle after the response is first valid
+request with an empty mask included
+the ack at the pin in cycle 0 that clears   cycle 9 when that ack meets no contention
+the last set bit of a RETIRED tag           (section 12), else the first idle cycle
+                                            after it (below)
+a release                                   the completing cycle of the first read that
+                                            returns ``STATUS.cmd_busy`` at 0 after the
+                                            release was written
+==========================================  ==============================================
+
+The sample of cycle c counts as FREE every tag that F'(c) counts as FREE,
+and no tag that F(c) counts as in use. F'(c) is therefore never above F(c).
+
+For a read whose setup cycle is s, the span is the time from 16 ``pclk``
+cycles before cycle s to the read's completion, and ``RESERVE`` is the
+value that the core uses (section 14.3). Bit 3 of the read follows the
+rules below.
+
+* It is 1 when ``RESERVE`` is not 0 and F(c) is at most ``RESERVE`` in
+  every ``clk`` cycle c of the span.
+* It is 0 when, in every ``clk`` cycle c of the span, ``RESERVE`` is 0 or
+  F'(c) is above ``RESERVE``.
+* In any other case both values are correct.
+
+Where a write of ``RESERVE`` lets more than one value apply within the
+span, a rule binds only when it holds for each of them.
+
+The block is idle in a ``clk`` cycle when, in the 512 cycles before it, no
+request or ack has been presented, no ``CMD`` write has completed and every
+``rsp_ready`` bit has been high. The design's count is then exact and equals
+``FREE_TAGS`` (section 6). A read whose span lies within one idle time, and
+which is set up 32 ``pclk`` cycles or more after the last write of
+``RESERVE`` completed, returns 1 in bit 3 exactly when ``RESERVE`` is not 0
+and a ``FREE_TAGS`` read in the same idle time is at most ``RESERVE``.
+While traffic runs the two reads can disagree by the tags of a few cycles,
+so a ``FREE_TAGS`` of 9 read beside a bit 3 of 1 with ``RESERVE`` at 8 is
+correct.
+
+The bit is a sample and is not sticky. A reserve in which F(c) is at most a
+nonzero ``RESERVE`` for 16 ``pclk`` cycles or more is always sampled. A
+shorter one may be missed, and whether it shows is free for verification.
+A sample of 1, however short the reserve, is returned by the reads set up
+in at least three consecutive ``pclk`` cycles, and with ``IRQ_ENABLE[1]``
+at 1 it holds ``apb_irq`` high for at least three consecutive cycles,
+unless a reset clears it first. Back-to-back reads of ``STATUS``, one setup
+every three cycles, therefore see every sample of 1.
+
+15.3 Interrupt
+--------------
+
+In ``mca_eco3``, ``apb_irq`` is high while ``LOG_TAG.valid`` and
+``IRQ_ENABLE[0]`` are both 1, or while ``STATUS.reserve`` and
+``IRQ_ENABLE[1]`` are both 1. This replaces the rule of section 8.
+``apb_irq`` is still registered in the ``pclk`` domain, and it is 0 from
+the first ``pclk`` edge after ``presetn`` falls until the synchronizer
+releases (section 10.2).
+
+Both terms are taken from the values that reads return, and ``apb_irq`` in
+cycle c+1 follows the values that a read set up in cycle c-1 returns.
+``LOG_TAG.valid`` and ``STATUS.log_valid`` are one copy (section 6). The
+timeout term has this timing in the earlier revisions too, where section 8
+gives it as the snapshot delay, so with ``IRQ_ENABLE[1]`` at 0 the rule
+adds no behaviour. A write to ``IRQ_ENABLE`` takes effect in its completing
+cycle c (section 4.5) and acts on ``apb_irq`` from cycle c+1.
+
+The interrupt is therefore a level that follows the bit with the snapshot
+delay, not a latched event. It falls without any action by software once a
+snapshot shows the reserve ended, and there is nothing to clear. Software
+tells the two sources apart by ``STATUS`` bits 2 and 3. The reserve term
+can end before the handler reads ``STATUS``, so a read that shows both bits
+at 0 after an interrupt means a reserve that has already ended, or a core
+reset. A lasting reserve holds ``apb_irq`` high. Software acknowledges it
+by clearing ``IRQ_ENABLE[1]``, then polls bit 3 and sets ``IRQ_ENABLE[1]``
+again once bit 3 reads 0.
+
+15.4 Resets
+-----------
+
+The resets act on the new bits as listed below.
+
+==================  ==============================================================
+Reset               Effect on the reserve status and interrupt
+==================  ==============================================================
+``rst_n`` alone     ``STATUS.reserve`` reads 0 and the reserve term of
+                    ``apb_irq`` is 0 within 4 ``pclk`` cycles after ``rst_n``
+                    falls, as the other copies (section 10.1). Every tag is
+                    FREE after the reset, so the bit stays 0 until traffic has
+                    brought the count down to ``RESERVE``, and a ``STATUS``
+                    read set up in the first ``pclk`` cycle after ``rst_n``
+                    rises returns 0 in bit 3. The core has the register's
+                    ``RESERVE`` before the reserve can come into force again
+                    (section 14.3). ``IRQ_ENABLE`` keeps its value.
+``presetn`` alone   ``IRQ_ENABLE`` reads 0x0000_0001 from the first access after
+                    the release. A ``STATUS`` read set up in cycle p, which
+                    completes in cycle p+3 as the first access can (section
+                    10.3), returns 0 in bit 3. ``apb_irq`` is 0 from the first
+                    ``pclk`` edge after ``presetn`` falls until the release,
+                    and its reserve term stays 0 until software sets
+                    ``IRQ_ENABLE[1]``. The core goes on with its own copy of
+                    ``RESERVE`` until the default configuration arrives, no
+                    later than cycle p+16, and uses 8 from then (section
+                    14.3). A read set up before cycle p+16 returns 0, the
+                    older sample of section 10.2 or a sample within the age
+                    bound, and ``apb_irq`` follows the same values when
+                    ``IRQ_ENABLE[1]`` is set in that time. Reads set up from
+                    cycle p+16 follow section 15.2, with the old value or 8
+                    applying before the switch, so reads set up from cycle
+                    p+32 follow ``RESERVE`` = 8.
+==================  ==============================================================
+
+15.5 Cases where requests meet
+------------------------------
+
+The cases below are added to section 11 and section 14.4 for this
+revision.
+
+.. list-table:: Outcomes of the reserve status and interrupt where events meet
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Both interrupt sources at once
+     - ``apb_irq`` is high until both terms are 0, and ``STATUS`` shows
+       both bits. A log clear removes only the timeout term, so
+       ``apb_irq`` stays high while the reserve term holds. Which term
+       falls first is free when both end within the snapshot delay.
+   * - A reserve in which F(c) stays at most ``RESERVE`` for less than 16
+       ``pclk`` cycles
+     - Seen or missed, which is free. When it is seen, section 15.2 gives
+       the least time that it shows.
+   * - A reserve that ends and comes into force again within 16 ``pclk``
+       cycles
+     - The bit may stay 1 throughout or show 0 between, which is free.
+   * - ``RESERVE`` = 0
+     - Once the core uses 0, the bit is never set, also with all but one
+       tag in use and bulk handshakes taking the last tags. Reads set up 32 ``pclk`` cycles or
+       more after the write of 0 completes return 0 in bit 3, and the
+       reserve term of ``apb_irq`` is 0 from two cycles after the first of
+       them.
+   * - A write to ``RESERVE`` while ``STATUS.reserve`` is 1
+     - The write does not clear the bit at once. Reads set up 32 ``pclk``
+       cycles or more after the write completes follow the new value, and
+       earlier reads may follow the old value or any value written since.
+       A write of 0, or of a value that F'(c) stays above, ends the
+       reserve within those 32 cycles and lets ``apb_irq`` fall.
+   * - A write of ``IRQ_ENABLE[1]`` while ``STATUS.reserve`` is 1
+     - Setting it raises ``apb_irq`` in the cycle after the write
+       completes. Clearing it drops ``apb_irq`` in that cycle unless the
+       timeout term is 1.
+   * - A request with an empty mask at the edge of the reserve
+     - Its tag counts as FREE in F(c) from the cycle after its handshake
+       and in F'(c) from the cycle after its response is first valid, so
+       the bit may read 1 until then (section 15.2).
+   * - The last ack to a RETIRED tag, or a release, that lifts the count
+       above ``RESERVE``
+     - No response marks the free. F'(c) counts the tag from the cycle
+       that section 15.2 gives, and reads must return 0 once F'(c) has
+       stayed above ``RESERVE`` throughout their span.
+   * - A grant or a free in the cycle that a snapshot samples, at the edge
+       of the reserve
+     - Either value while ``RESERVE`` lies between F'(c) and F(c). A free
+       that the count takes in the sampled cycle already counts in the
+       sample.
+   * - ``FREE_TAGS`` and ``STATUS.reserve`` read while traffic runs
+     - They may disagree by the tags of a few cycles. In an idle time they
+       agree exactly (section 15.2).
+   * - A core reset while ``STATUS.reserve`` is 1
+     - The bit reads 0 and ``apb_irq`` is 0 within 4 ``pclk`` cycles after
+       ``rst_n`` falls, because the log's copy is cleared too (section
+       15.4).
+   * - An APB reset while ``STATUS.reserve`` is 1
+     - Section 15.4. After the release the interrupt stays off until
+       ``IRQ_ENABLE[1]`` is set again.
+   * - An access in the first cycle after each reset ends
+     - Section 15.4. A write of ``IRQ_ENABLE`` as the first access after
+       an APB reset completes normally and acts from the cycle after its
+       completion.
+
+15.6 Latencies
+--------------
+
+The latencies below are added to section 12 for this revision.
+
+=====================================  ==================================
+From                                   To
+=====================================  ==================================
+F(c) at most a nonzero ``RESERVE``     returned by reads set up in three
+for 16 ``pclk`` or more                consecutive ``pclk`` cycles or
+                                       more
+``IRQ_ENABLE`` write completes in      ``apb_irq`` follows the new value
+cycle c                                from cycle c+1
+``RESERVE`` write completes            ``STATUS.reserve`` follows the new
+                                       value within 32 ``pclk``
+``rst_n`` falls                        ``STATUS.reserve`` and its term of
+                                       ``apb_irq`` are 0 within 4 ``pclk``
+``presetn`` high from cycle p          ``STATUS.reserve`` within its age
+                                       bound from setups in cycle p+16,
+                                       following ``RESERVE`` = 8 from
+                                       setups in cycle p+32
+empty-mask handshake in cycle h        tag FREE in F'(c) from cycle h+9
+                                       without contention
+last ack to a RETIRED tag at the pin   tag FREE in F'(c) from cycle 9
+in cycle 0                             without contention
 =====================================  ==================================

@@ -16,7 +16,9 @@ One instance serves 32 source ports and 64 egress ports, and the die
 carries two instances. The block is therefore closed as one flat level,
 ``mca``, in ASAP7 at 1.25 GHz, with its own abstract views. Two functional
 changes follow netlist freeze as the revisions ``mca_eco1`` and
-``mca_eco2`` (section 11), each signed off on its own database.
+``mca_eco2``, and a third revision, ``mca_eco3``, makes the reserve of the
+second visible to software (section 11). Each is signed off on its own
+database.
 
 The unit takes one multicast per cycle. With acks spread evenly over the
 banks it sustains three quarters of the bank count in acks per cycle, and
@@ -30,8 +32,8 @@ Every port, field, protocol, register and ordering rule is specified in
 Korhogo-MCA interface, and this document does not repeat them. The ports
 are grouped in sections 2 and 3 of that document, the protocols in section
 4, the tag rules in section 5, the registers, counters, timeout and
-commands in sections 6 to 9, the resets in section 10 and the cases where
-requests meet in section 11.
+commands in sections 6 to 9, the resets in section 10, the cases where
+requests meet in section 11 and the later revisions in sections 13 to 15.
 
 The RTL is parameterized by ``NUM_BANKS``, which is 10 in this design
 (section 5). The lane count (16), the response lane count (4), the tags
@@ -793,20 +795,28 @@ one buffer on an ack input, and run r11 needed none.
 
 The netlist is frozen at commit 66ec29a, whose clean rebuild is run r12.
 ``make synth`` gives the frozen netlist and ``make final`` the frozen
-routed database at eight threads, and both revisions start from that
-database. The RTL, constraints and stage scripts of the frozen design
-stay as they are in later commits, so the database rebuilds to the same
-files.
+routed database at eight threads, and the revisions start from that
+database, each on the routed layout of the one before it. The RTL,
+constraints and stage scripts of the frozen design stay as they are in
+later commits, so the database rebuilds to the same files.
 
-Two functional changes follow netlist freeze, and both revisions ship. The
-frozen RTL and scripts stay as they are. Each change is a script on the
-frozen database with its RTL and test changes as a patch, adds or moves at
-most 2% of instances, keeps the clock tree, places new flip-flops on
-existing clock leaves and chains, and reports its instance changes. The
-second is applied on top of the first.
+Three revisions follow netlist freeze. The first two are functional
+changes, and both ship. The frozen RTL and scripts stay as they are. Each
+of the two changes is a script on the routed database before it, with its
+RTL and test changes as a patch, adds or moves at most 2% of instances,
+keeps the clock tree, places new flip-flops on existing clock leaves and
+chains, and reports its instance changes. The second is applied on top of
+the first.
 
-A revision's patch (``eco/mca_eco1.patch``, ``eco/mca_eco2.patch``) changes
-the RTL, the reference model, the testbench and the protocol models. ``make
+The third revision, ``mca_eco3``, is metal-only on the routed layout of
+``mca_eco2``, with ``eco/mca_eco3.patch`` applied on top of the second's
+patch. Its new logic is made only from unused spare cells (section 9) by
+rewiring, so its instance report must show zero changes: no cell is added,
+removed, resized, moved or renamed.
+
+A revision's patch (``eco/mca_eco1.patch``, ``eco/mca_eco2.patch``,
+``eco/mca_eco3.patch``) changes the RTL, the reference model, the testbench
+and the protocol models. ``make
 REV-src`` copies the frozen sources, or those of the revision below, to
 ``build/REV/src`` and applies the patch there, and the targets below work
 on that copy. Each revision has its own sign-off configuration
@@ -913,6 +923,9 @@ cycle 9, and ``req_ready`` can rise in cycle 10. ``rsp_valid`` is high no
 earlier than cycle 8, so the bulk request is accepted no later than two
 cycles after the response of the completion that lifts the count above
 ``RESERVE`` is first valid, subject only to section 4.2 of the interface.
+The tag of a request with an empty mask returns in the same way. Its B2
+falls in cycle h+6 for a handshake in cycle h, and the count holds the tag
+in cycle h+9, the cycle after its response is first valid.
 
 The allocator compares the count with ``RESERVE``
 plus the R0 request, and with one more, both from flip-flops. The
@@ -942,10 +955,12 @@ the start's placed standard cells (2,496 instances).
 Change                             Flip-flops    Gates      Place, clock and chain
 =================================  ============  =========  ====================================
 ``RESERVE`` register, decode,      8 (``pclk``)  about 20   west band: new cells on the register
-read path and transfer copy                                 file's ``pclk`` leaf (the group's two
-                                                            spare ``SDFHx1`` lie beyond the 40 um
-                                                            reach of the layout stage), chain 15
-                                                            from 244 to 252
+read path and transfer copy                                 file's ``pclk`` leaf, because the
+                                                            group's two spare ``SDFHx1`` lie more
+                                                            than 40 um from the cone, the reach
+                                                            within which the layout stage takes a
+                                                            spare in place of a new cell. Chain 15
+                                                            grows from 244 to 252
 core copy of ``RESERVE``           4 (``clk``)   none       new cells on the ``clk`` leaves nearest
                                                             the ``TIMEOUT`` copy, one or two more
                                                             in each of chains 3, 4 and 5
@@ -973,6 +988,214 @@ completion, a value lowered while a bulk request waits, mixed traffic while
 access in the first cycle after each reset. In this revision
 ``requests_per_cycle`` counts only cycles in which the free count seen at
 the pins exceeds ``RESERVE`` and at least four banks hold free tags.
+
+11.3 Reserve status and interrupt
+---------------------------------
+
+The third revision, ``mca_eco3``, is built on the second and lets software
+see the reserve of section 11.2. ``STATUS`` bit 3, ``reserve``, is a sample
+of the allocator's reserve test, read through the snapshot with the same
+age bound as ``FREE_TAGS``. ``IRQ_ENABLE`` bit 1 enables a reserve
+interrupt. It is read-write and resets to 0 with ``presetn``. ``apb_irq``
+is high while ``LOG_TAG.valid`` and ``IRQ_ENABLE[0]`` are 1, or while
+``STATUS.reserve`` and ``IRQ_ENABLE[1]`` are 1. ``ID.revision`` reads
+0x04. With ``IRQ_ENABLE[1]`` at 0, every port and register behaves exactly
+as in ``mca_eco2``, apart from ``ID`` and ``STATUS[3]``. The port rules are
+given in Korhogo-MCA interface, section 15.
+
+The core samples the allocator's compare for a cycle without a handshake,
+already gated by ``RESERVE`` not 0. In the names of the second revision's
+allocator the sample of cycle c is ``within_idle = reserve_on & (count - r0
+<= RESERVE)``, where count is the free-tag count of section 3.4 in cycle c
+and r0 the request at R0 in that cycle. It is not the decision that the
+handshake selects for the ready register, for the timing reason given
+below. Let freed(c-1) be the number of tags that the count takes at the
+start of cycle c, h(c) a handshake in cycle c, and F(c) the value F of
+section 11.2 for cycle c. Section 11.2 gives
+F(c) = count(c-1) - r0(c-1) - h(c-1), the count gives
+count(c) = count(c-1) + freed(c-1) - r0(c-1), and the R0 register gives
+r0(c) = h(c-1), so count(c) - r0(c) = F(c) + freed(c-1).
+
+The sample is therefore the test of section 11.2 for cycle c, with the tags
+that the count takes in cycle c already counted as FREE. It reads 1 only
+when the reserve is in force in cycle c, and it reads 0 in a cycle of the
+reserve only when the count takes frees in that cycle. ``RESERVE`` = 0
+never sets it, because of the ``reserve_on`` term. It also follows the
+core's copy of ``RESERVE``, not the register, so after a write it shows the
+old value's test until the transfer of section 11.2 has delivered the new
+one.
+
+The bit is not sticky, and the reserve interrupt is a level that follows
+the bit with the snapshot delay, not a latched event. The core launches a
+snapshot, the APB half loads its copies when the launch toggle has passed
+its two-stage synchronizer and acknowledges, and the core launches again
+when the acknowledge has passed its own two-stage synchronizer. A round
+takes three ``pclk`` cycles at least, for the two synchronizer stages and
+the load. The core's part, with the two crossing delays, is shorter than
+two ``pclk`` cycles, so depending on the phase of the clocks it can cost
+the round one more edge, and a metastable capture in the APB half's
+synchronizer can cost one more. A round thus takes three to five ``pclk``
+cycles (15 to 25 ns), and launches fall 18 to 32 ``clk`` cycles apart, 18
+or 19 in a round of three ``pclk`` cycles. A reserve shorter than one round
+can fall between two launches and never show. One that lasts 16 ``pclk``
+cycles, the age bound, always spans a launch, and the interface promises
+no more. A sample of 1, however short the reserve, holds the copy at 1
+until the next load, so the bit reads 1 and the reserve term of ``apb_irq``
+is high for at least three ``pclk`` cycles. Back-to-back reads of
+``STATUS``, one every three ``pclk`` cycles, therefore see every sample of
+1.
+
+Korhogo-MCA interface, section 15.2, states the bit against two counts at
+the pins. The early one frees a tag in the cycle after the ack that
+completes it, and the late one in the cycle after the completion's
+response is first valid. The count takes a free up to three cycles after
+the bank reports it at B2, and the response is first valid no earlier than
+two cycles after B2, so the sample lies between the two counts. For a last
+ack at the pin in cycle 0 without contention the bank reports the free in
+cycle 6, the response is first valid in cycle 8 and the count holds the tag
+in cycle 9. A request with an empty mask frees its tag in the same way, at
+B2 in cycle h+6 for a handshake in cycle h, and the count holds it in cycle
+h+9. The last ack to a RETIRED tag frees it without a response, and the
+count holds it in cycle 9 when the ack meets no contention. A release is
+acknowledged to the register file only once its events are in the
+counters, and the acknowledge returns in the snapshot, so a read that shows
+``STATUS.cmd_busy`` at 0 comes after the count has taken the released tag.
+
+A core reset clears the core's sample at the first ``clk`` edge inside the
+reset, and the APB copy through the register file's synchronized copy of
+the core reset, like the other copies. The reset frees every tag, so the
+count is ``NUM_BANKS`` x 256 = 2,560, far above ``RESERVE``, which is 15 at
+most. The bit stays 0 after the release until traffic has taken all but
+``RESERVE`` of the tags again. The core's copy of ``RESERVE`` returns to 8
+and receives the register's value within 32 ``pclk`` cycles of the
+release. Those are 200 ``clk`` cycles, in which one request per cycle takes
+at most 200 tags, so the reserve cannot come into force while the core
+still uses the default of 8. ``IRQ_ENABLE`` keeps its value, so a reserve
+interrupt that software enabled before the reset returns with the next
+reserve. A ``STATUS`` read as the first access after a core reset returns
+0 in bit 3.
+
+An APB reset clears the copy and the enable bit, and ``apb_irq`` is 0 from
+the first ``pclk`` edge after ``presetn`` falls until its synchronizer
+releases. The core's sample and the reserve itself go on, on the core's
+copy of ``RESERVE`` until the default configuration arrives, no later than
+16 ``pclk`` cycles after the release. An access set up in the first cycle
+in which ``presetn`` is high at the pin (Korhogo-MCA interface, section
+10.3) sees the reset values, with ``STATUS.reserve`` 0 and
+``IRQ_ENABLE`` 0x0000_0001. The first snapshot after the release can carry
+a sample that the core launched shortly before or during the reset,
+because that launch waited for an acknowledge that the reset withheld.
+This holds for every snapshot field, and Korhogo-MCA interface, section
+10.2, gives the rule. Reads and the interrupt obey the age bound again from
+the next load, well within 16 ``pclk`` cycles of the release. Software that
+sets ``IRQ_ENABLE[1]`` at once after an APB reset can therefore see one
+short interrupt from that older sample.
+
+Both interrupt sources can be active at once. ``apb_irq`` then stays high
+until both terms are 0, and software tells them apart by ``STATUS`` bits 2
+and 3, which come from the same snapshot. A log clear removes only the
+timeout term. A write of ``RESERVE`` while the bit is 1 does not clear the
+bit at once. Within 16 ``pclk`` cycles the core uses the new value, so a
+read set up 32 ``pclk`` cycles after the write completes returns a sample
+taken under it. A write of 0, or of a value below the count, thus ends the
+reserve and lets ``apb_irq`` fall without any other action by software.
+
+The revision adds three registers, each made from an unused spare
+``SDFHx1`` of section 9. They are listed below.
+
+==========================  ========  ===============  ==============================  =============================
+Register                    Clock     Spare group      Loaded                          Reset through D
+==========================  ========  ===============  ==============================  =============================
+core sample of the reserve  ``clk``   bank 2           at every snapshot launch, with  register file's local copy of
+                                                       ``within_idle``                 the core reset
+APB copy of the sample      ``pclk``  west band        with the other snapshot copies  synchronized APB reset or the
+                                                                                       register file's synchronized
+                                                                                       copy of the core reset
+reserve interrupt enable    ``pclk``  west band        by a write of ``IRQ_ENABLE``    synchronized APB reset
+==========================  ========  ===============  ==============================  =============================
+
+The sample belongs to the core half of the register file and is clocked by
+the plain ``clk``. The APB half gains its copy, loaded with the other
+snapshot copies, and the enable bit, both on the plain ``pclk``. The other
+snapshot fields sit behind the snapshot's clock gates, but the spares do
+not, so each new register holds its value between loads through its D
+input.
+
+A spare ``SDFHx1`` has no reset pin, so each new register takes its reset
+through its D input from the local reset of its domain, and the RTL
+describes it that way, as a synchronous reset. The clock runs during reset
+(Korhogo-MCA interface, section 10), so the register is cleared by the
+first edge of its clock inside the reset.
+
+The idle compare is sampled, and not the compare that the handshake
+selects, because of setup at the slow corner. The selected compare arrives
+about 950 ps into the 800 ps cycle, and the spare flip-flops sit on clock
+leaves about 40 ps earlier than the allocator's own registers. A layout
+dry run that sampled it missed setup by about 200 ps. The idle compare
+arrives at about 860 ps and meets setup. The spare group beside the
+allocator is not used either. Its two spare flip-flops lie 90 um from the
+compare on an early clock leaf, and the sample there missed setup by 31 ps
+in a dry run. The spare flip-flop of the bank 2 group, 50 um away, meets
+it. In that dry run the worst setup slack of the whole layout at the slow
+corner was +17.1 ps, against +25.5 ps in ``mca_eco2``, and hold was
+unchanged. The compare lies on the ``req_ready`` path and gains one gate
+input there, and that path keeps at least the layout's worst slack.
+
+The cones that change and the spare cells that each takes are listed
+below. They take 29 spare cells, 3 flip-flops and 26 gates, from the
+groups of section 9.
+
+.. list-table:: Cones of mca_eco3 and the spare cells they take
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Cone
+     - Function
+     - Spares taken (group: cells)
+   * - core sample
+     - load ? ~core_reset & reserve_on & within : Q, where the load is the
+       snapshot launch or the core reset
+     - bank 1: ``NAND2``, ``AOI22``, ``NOR2``, ``NAND2`` as inverter,
+       ``OAI22``, ``BUFx2``. Bank 2: ``SDFHx1``, ``BUFx2`` on its output
+   * - APB copy
+     - load ? ~copy_reset & sample : Q
+     - bank 6: ``NAND2``, ``OAI22``. Bank 5: ``BUFx2``. West band:
+       ``SDFHx1``, ``BUFx2`` on its output
+   * - reserve enable
+     - write ? wdata[1] : ~apb_reset & Q
+     - west band: ``NAND2``, ``OAI22``, ``SDFHx1``, ``INVx2`` on its
+       output. Bank 0: ``NOR2`` as inverter
+   * - ``apb_irq`` input
+     - old input | ~apb_reset & copy & enable
+     - west band: ``NOR2``, ``AOI22``, ``NAND2`` as inverter
+   * - ``STATUS[3]`` read
+     - ID term of bit 3 replaced by ID | STATUS & copy
+     - bank 6: ``NOR2``, ``BUFx2``. Bank 5: ``NOR2``
+   * - ``IRQ_ENABLE[1]`` read
+     - ID term of bit 1 replaced by ID | IRQ_ENABLE & enable
+     - bank 6: ``NAND2`` as inverter, ``NOR2``, ``AOI22`` as ``NOR2``
+   * - ``ID`` bit 10
+     - gains the ``ID`` read
+     - bank 5: ``NOR2`` as inverter, ``NAND2``
+   * - ``ID`` bits 8 and 9
+     - lose the ``ID`` read
+     - none. One input of an ``AND5`` and one of an ``AND2`` are rewired
+
+No cell is added, removed, moved, resized or renamed, so the new registers
+stand in the layout under the names of their spares. Each spare flip-flop
+already sits on a leaf of its clock and on a chain, and only its data pins
+are rewired, so the clock tree and the chains are unchanged.
+
+The 40 um reach of section 11.2 is the rule by which the base-layer ECO
+stage takes a spare in place of a new cell near its cone, and it is why
+``mca_eco2`` placed new cells in the west band. A metal-only change has no
+such choice. Wires of up to about 130 um join the spares, the longest
+through spare buffers and inverters, within the slew limit.
+
+The sample reaches its copy as part of the snapshot bus, held from launch
+to acknowledge, and the crossing falls under the maximum delay that bounds
+every crossing (section 8.1). The sign-off configuration lists the two
+spare flip-flops by name among the qualified crossings.
 
 12 Verification plan
 ====================
@@ -1084,6 +1307,37 @@ runs with RETRY traffic        in ``+test=core_reset``, ``+test=apb_reset``, ``+
 In ``mca_eco2`` the ``+test=one_bank`` run also exhausts the
 tags with bulk requests down to the reserve, checks that a bulk request
 waits, and then replaces it with a barrier, which must be granted.
+
+The runs of ``mca_eco3`` are those of ``mca_eco2``, from its own patched
+testbench. Its directed cases for the reserve status and interrupt of
+section 11.3 make up ``+test=reserve_status``, which also runs within the
+twelve runs of the revision's ``design.json``, so the revision keeps to
+twelve runs. The cases and the run that each joins are listed below.
+
+=============================  =====================================================================
+Run                            Cases in ``mca_eco3``
+=============================  =====================================================================
+``+test=reserve_status``       ``ID`` reads 0x4D43_04nn, and ``IRQ_ENABLE`` is written and read. The
+                               edge of the reserve is checked against the early and late counts of
+                               the interface's section 15.2 with bulk requests and barriers, a free
+                               in the sampled cycle, an empty-mask request, the last ack of a
+                               RETIRED tag and a release. ``RESERVE`` = 0 is held with all but one
+                               tag in use and bulk handshakes taking the last tags. A short reserve
+                               is seen by back-to-back ``STATUS`` reads. Both interrupt sources meet
+                               a log clear, ``IRQ_ENABLE[1]`` and ``RESERVE`` are written while the
+                               bit is 1, and ``FREE_TAGS`` is read beside the bit in an idle time
+``+test=core_reset``           a core reset with the reserve in force and its interrupt high. The
+                               bit and the reserve term fall within 4 ``pclk`` cycles,
+                               ``IRQ_ENABLE`` keeps its value, and the bit stays 0 until traffic
+                               takes the count down to ``RESERVE`` again
+``+test=apb_reset``            an APB reset with the reserve interrupt high and ``RESERVE`` at 15.
+                               ``apb_irq`` is 0 from the first ``pclk`` edge after ``presetn``
+                               falls, ``IRQ_ENABLE`` reads 0x0000_0001, the first snapshot after a
+                               long reset follows the interface's section 10.2, and the bit follows
+                               ``RESERVE`` = 8 from setups 32 ``pclk`` cycles after the release
+``+test=reset_first_cycle``    a ``STATUS`` read and a write of ``IRQ_ENABLE`` as the first access
+                               after each reset
+=============================  =====================================================================
 
 12.3 Figures
 ------------
