@@ -97,15 +97,16 @@ early: $(EARLY_STAGE)
 # does not stop the next; the last line counts the levels that passed.
 OWN_CHECKS      := layout-check scan-sim clock-check route-check xcheck equiv-final handoff-check
 OWN_CHECKS_mca  := $(OWN_CHECKS)
-SIGNOFF_LEVELS  := mca $(ECO_LAYOUT_REVISIONS)
+ECO_ALL_REVISIONS := $(ECO_LAYOUT_REVISIONS) $(ECO_METAL_REVISIONS)
+SIGNOFF_LEVELS  := mca $(ECO_ALL_REVISIONS)
 SIGNOFF_CONFIG_mca := $(SIGNOFF_CONFIG)
-$(foreach rev,$(ECO_LAYOUT_REVISIONS),$(eval SIGNOFF_CONFIG_$(rev) := signoff/$(rev).toml))
-$(foreach rev,$(ECO_LAYOUT_REVISIONS),$(eval OWN_CHECKS_$(rev) := $(rev)-checks $(rev)-changes $(rev)-handoff-check))
+$(foreach rev,$(ECO_ALL_REVISIONS),$(eval SIGNOFF_CONFIG_$(rev) := signoff/$(rev).toml))
+$(foreach rev,$(ECO_ALL_REVISIONS),$(eval OWN_CHECKS_$(rev) := $(rev)-checks $(rev)-changes $(rev)-handoff-check))
 
 SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) final handoff \
-         $(foreach rev,$(ECO_LAYOUT_REVISIONS),$(rev)-synth $(rev)-stream $(rev)-changes $(rev)-handoff)
+         $(foreach rev,$(ECO_ALL_REVISIONS),$(rev)-synth $(rev)-stream $(rev)-changes $(rev)-handoff)
 	@failed=""; \
 	$(foreach level,$(SIGNOFF_LEVELS),\
 	echo "signoff: level $(level)"; \
@@ -149,7 +150,8 @@ CI_STEPS ?= test mca_eco1-test mca_eco2-test synth place layout-check layout-che
             mca_eco1-layout mca_eco1-route-check mca_eco1-changes \
             mca_eco2-layout mca_eco2-route-check mca_eco2-changes \
             mca_eco1-frozen-check mca_eco2-frozen-check frozen-check-bad \
-            mca_eco1-equiv mca_eco2-equiv
+            mca_eco1-equiv mca_eco2-equiv \
+            mca_eco3-layout mca_eco3-route-check mca_eco3-changes mca_eco3-frozen-check metal-only-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

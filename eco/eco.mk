@@ -2,9 +2,10 @@
 # eco.mk : later revisions, built from patched copies of the sources
 # ============================================================================
 
-ECO_REVISIONS       := mca_eco1 mca_eco2
+ECO_REVISIONS       := mca_eco1 mca_eco2 mca_eco3
 ECO_PARENT_mca_eco1 :=
 ECO_PARENT_mca_eco2 := mca_eco1
+ECO_PARENT_mca_eco3 := mca_eco2
 ECO_BASE_FILES      := $(sort $(shell find rtl tb model models -type f)) design.json
 ECO_JOBS            ?= 4
 ECO_THREADS         ?= $(BENCH_THREADS)

@@ -6,11 +6,20 @@
 # Settings
 # ----------------------------------------------------------------------------
 # Each revision starts from the routed result before it: mca_eco1 from the
-# frozen layout, mca_eco2 from mca_eco1. Its patched sources stand in
-# $(BUILD)/REV/src, copied and patched by eco/eco.mk.
+# frozen layout, mca_eco2 from mca_eco1 and mca_eco3 from mca_eco2. Its
+# patched sources stand in $(BUILD)/REV/src, copied and patched by
+# eco/eco.mk. mca_eco3 changes metal only, and its edit, eco/REV.spares.tcl,
+# moves pins of unused spare cells and of cells of the start.
 ECO_LAYOUT_REVISIONS := mca_eco1 mca_eco2
+ECO_METAL_REVISIONS  := mca_eco3
 ECO_START_mca_eco1 := $(FINAL_DIR)
 ECO_START_mca_eco2 := $(BUILD)/mca_eco1/final
+ECO_START_mca_eco3 := $(BUILD)/mca_eco2/final
+
+# ECO_EDIT=FILE routes a metal-only revision with another edit, such as a
+# test edit kept outside the checkout.
+ECO_EDIT ?=
+eco_edit = $(or $(ECO_EDIT),eco/$(1).spares.tcl)
 
 # Views that the cone matching reads: pin directions and cell functions
 ECO_LEFS = $(KIT_LEFS)
@@ -21,29 +30,23 @@ ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INV
 eco_rtl = $(addprefix $(BUILD)/$(1)/src/,$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
-# Targets of one revision
+# Targets of every revision
 # ----------------------------------------------------------------------------
-# $(eval $(call eco_layout,REV)) makes REV-synth, REV-layout, REV-stream,
-# REV-changes, REV-equiv, REV-handoff and REV-checks.
-define eco_layout
+# $(eval $(call eco_common,REV)) makes REV-synth, REV-stream, REV-equiv, the
+# checks and the hand-off views, which every revision builds alike from its
+# final folder.
+define eco_common
 $(eval $(call content_stamp,$(1)-synth,$(call eco_rtl,$(1)) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk,NUM_BANKS=$(NUM_BANKS) $(RTL_FILES) $(TOOL_VERSIONS)))
-$(eval $(call content_stamp,$(1)-cones,flow/eco_cones.py $(BUILD)/$(1)/synth/mca.v $(ECO_START_$(1))/mca.v,$(1)))
-$(eval $(call content_stamp,$(1)-layout,flow/eco_revision.tcl $(CORNER_COMMON) $(BUILD)/$(1)/cones/edit.tcl $(ECO_START_$(1))/mca.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_SETTINGS)))
 $(eval $(call content_stamp,$(1)-stream,flow/stream.py $(BUILD)/$(1)/final/mca.def $(KIT_LEFS) $(KIT_GDS),$(KLAYOUT)))
 
 $(STAMPS)/$(1)-synth:  $(BUILD)/$(1)/src.done
-$(STAMPS)/$(1)-cones:  $(BUILD)/$(1)/synth/mca.v $(ECO_START_$(1))/mca.odb
-$(STAMPS)/$(1)-layout: $(BUILD)/$(1)/cones/edit.tcl
 $(STAMPS)/$(1)-stream: $(BUILD)/$(1)/final/mca.odb
 
-.PHONY: $(1)-synth $(1)-cones $(1)-layout $(1)-stream $(1)-changes $(1)-equiv
+.PHONY: $(1)-synth $(1)-stream $(1)-equiv
 .PHONY: $(1)-scan-sim $(1)-xcheck $(1)-clock-check $(1)-layout-check $(1)-route-check $(1)-checks
 
 $(1)-synth:   $(BUILD)/$(1)/synth/mca.v
-$(1)-cones:   $(BUILD)/$(1)/cones/edit.tcl
-$(1)-layout:  $(BUILD)/$(1)/final/mca.odb
 $(1)-stream:  $(BUILD)/$(1)/final/mca.gds
-$(1)-changes: $(BUILD)/$(1)/final/changes.rpt
 
 # Synthesis with the frozen design's script and settings
 $(BUILD)/$(1)/synth/mca.v: SYNTH_DIR = $(BUILD)/$(1)/synth
@@ -53,23 +56,6 @@ $(BUILD)/$(1)/synth/mca.v: $(STAMPS)/$(1)-synth
 	@echo "synthesis $(1): log in $$(SYNTH_DIR)/synth.log"
 	@$$(SYNTH_CMD) > $$(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $$(SYNTH_DIR)/synth.log; exit 1; }
 
-# Cones that differ from the start, as an edit script
-$(BUILD)/$(1)/cones/edit.tcl: $(STAMPS)/$(1)-cones
-	@mkdir -p $$(@D)
-	@python3 flow/eco_cones.py --start $(ECO_START_$(1))/mca.v --revision $(BUILD)/$(1)/synth/mca.v \
-	  $$(addprefix --lef ,$$(ECO_LEFS)) $$(addprefix --liberty ,$$(ECO_LIBS)) --prefix $(1) --tcl $$@.new --report $$(@D)/cones.rpt \
-	  | tee $$(@D)/cones.log
-	@mv $$@.new $$@
-
-# Edit, placement, clock leaves, chains, repair, routing and fill
-$(BUILD)/$(1)/final/mca.odb: $(STAMPS)/$(1)-layout
-	@mkdir -p $(BUILD)/$(1)/route
-	@echo "layout: $(1)"
-	@$$(LAYOUT_ENV) BUILD_DIR=$(BUILD)/$(1) ECO_PREFIX=$(1) ECO_START_DB=$(ECO_START_$(1))/mca.odb \
-	  ECO_EDIT=$(BUILD)/$(1)/cones/edit.tcl taskset -c $$(PNR_CPUS) $$(PNR_CMD) flow/eco_revision.tcl \
-	  > $(BUILD)/$(1)/route/revision.log 2>&1 || { tail -30 $(BUILD)/$(1)/route/revision.log; exit 1; }
-	@grep -h -E '^(SLACK|router|edges|revision)' $(BUILD)/$(1)/route/summary.rpt
-
 $(BUILD)/$(1)/final/mca.gds: $(STAMPS)/$(1)-stream
 	@PLATFORM_DIR=$$(PLATFORM_DIR) STREAM_DEF=$(BUILD)/$(1)/final/mca.def STREAM_GDS=$$@ \
 	  STREAM_LEFS="$$(KIT_LEFS)" STREAM_CELL_GDS="$$(KIT_GDS)" STREAM_BLACK_BOXES='^fake' \
@@ -77,14 +63,6 @@ $(BUILD)/$(1)/final/mca.gds: $(STAMPS)/$(1)-stream
 	  || { tail -20 $(BUILD)/$(1)/final/stream.log; exit 1; }
 	@grep -h '^stream:' $(BUILD)/$(1)/final/stream.log
 
-# Instance changes against the start
-$(BUILD)/$(1)/final/changes.rpt: flow/eco_report.py $(BUILD)/$(1)/final/mca.odb
-	@python3 flow/eco_report.py --start $(ECO_START_$(1))/mca.def --revision $(BUILD)/$(1)/final/mca.def \
-	  --renamed $(BUILD)/$(1)/final/renamed_cells.txt --name $(1) --output $$@
-
-# ----------------------------------------------------------------------------
-# Checks of one revision
-# ----------------------------------------------------------------------------
 # The frozen design's checks, given the revision's files. The sub-makes take
 # the revision's layout as it is and never rebuild it.
 $(1)-equiv: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/synth/mca.v
@@ -139,7 +117,93 @@ $(1)-frozen-check: $(BUILD)/$(1)/final/mca.odb
 $(1)-checks: $(1)-frozen-check $(1)-scan-sim $(1)-xcheck $(1)-clock-check $(1)-layout-check $(1)-route-check $(1)-equiv
 endef
 
+# ----------------------------------------------------------------------------
+# Functional revisions
+# ----------------------------------------------------------------------------
+# $(eval $(call eco_layout,REV)) makes REV-cones, REV-layout and
+# REV-changes.
+define eco_layout
+$(eval $(call content_stamp,$(1)-cones,flow/eco_cones.py $(BUILD)/$(1)/synth/mca.v $(ECO_START_$(1))/mca.v,$(1)))
+$(eval $(call content_stamp,$(1)-layout,flow/eco_revision.tcl $(CORNER_COMMON) $(BUILD)/$(1)/cones/edit.tcl $(ECO_START_$(1))/mca.odb $(LAYOUT_CONSTRAINTS),$(LAYOUT_SETTINGS)))
+
+$(STAMPS)/$(1)-cones:  $(BUILD)/$(1)/synth/mca.v $(ECO_START_$(1))/mca.odb
+$(STAMPS)/$(1)-layout: $(BUILD)/$(1)/cones/edit.tcl
+
+.PHONY: $(1)-cones $(1)-layout $(1)-changes
+
+$(1)-cones:   $(BUILD)/$(1)/cones/edit.tcl
+$(1)-layout:  $(BUILD)/$(1)/final/mca.odb
+$(1)-changes: $(BUILD)/$(1)/final/changes.rpt
+
+# Cones that differ from the start, as an edit script
+$(BUILD)/$(1)/cones/edit.tcl: $(STAMPS)/$(1)-cones
+	@mkdir -p $$(@D)
+	@python3 flow/eco_cones.py --start $(ECO_START_$(1))/mca.v --revision $(BUILD)/$(1)/synth/mca.v \
+	  $$(addprefix --lef ,$$(ECO_LEFS)) $$(addprefix --liberty ,$$(ECO_LIBS)) --prefix $(1) --tcl $$@.new --report $$(@D)/cones.rpt \
+	  | tee $$(@D)/cones.log
+	@mv $$@.new $$@
+
+# Edit, placement, clock leaves, chains, repair, routing and fill
+$(BUILD)/$(1)/final/mca.odb: $(STAMPS)/$(1)-layout
+	@mkdir -p $(BUILD)/$(1)/route
+	@echo "layout: $(1)"
+	@$$(LAYOUT_ENV) BUILD_DIR=$(BUILD)/$(1) ECO_PREFIX=$(1) ECO_START_DB=$(ECO_START_$(1))/mca.odb \
+	  ECO_EDIT=$(BUILD)/$(1)/cones/edit.tcl taskset -c $$(PNR_CPUS) $$(PNR_CMD) flow/eco_revision.tcl \
+	  > $(BUILD)/$(1)/route/revision.log 2>&1 || { tail -30 $(BUILD)/$(1)/route/revision.log; exit 1; }
+	@grep -h -E '^(SLACK|router|edges|revision)' $(BUILD)/$(1)/route/summary.rpt
+
+# Instance changes against the start
+$(BUILD)/$(1)/final/changes.rpt: flow/eco_report.py $(BUILD)/$(1)/final/mca.odb
+	@python3 flow/eco_report.py --start $(ECO_START_$(1))/mca.def --revision $(BUILD)/$(1)/final/mca.def \
+	  --renamed $(BUILD)/$(1)/final/renamed_cells.txt --name $(1) --output $$@
+endef
+
+# ----------------------------------------------------------------------------
+# Metal-only revisions
+# ----------------------------------------------------------------------------
+# $(eval $(call eco_metal,REV)) makes REV-layout, REV-changes and
+# REV-frozen. The stage moves pins and reroutes only the nets that it
+# touched, so the instance report must give no change at all, fillers and
+# taps included.
+define eco_metal
+$(eval $(call content_stamp,$(1)-layout,flow/eco_metal.tcl $(CORNER_COMMON) $(call eco_edit,$(1)) $(ECO_START_$(1))/mca.odb $(ECO_START_$(1))/chains.txt $(LAYOUT_CONSTRAINTS),$(LAYOUT_SETTINGS)))
+
+$(STAMPS)/$(1)-layout: $(ECO_START_$(1))/mca.odb $(call eco_edit,$(1))
+
+.PHONY: $(1)-layout $(1)-changes $(1)-frozen
+
+$(1)-layout:  $(BUILD)/$(1)/final/mca.odb
+$(1)-changes: $(BUILD)/$(1)/final/changes.rpt
+
+# Edit, routing of the touched nets and the comparison with the start. A
+# held route runs the router again in a scratch session, so the stage gets
+# the router's command line.
+$(BUILD)/$(1)/final/mca.odb: $(STAMPS)/$(1)-layout
+	@mkdir -p $(BUILD)/$(1)/route
+	@echo "layout: $(1), metal only, edit $(call eco_edit,$(1))"
+	@$$(LAYOUT_ENV) BUILD_DIR=$(BUILD)/$(1) ECO_START_DB=$(ECO_START_$(1))/mca.odb ECO_EDIT=$(call eco_edit,$(1)) \
+	  ECO_ROUTER="taskset -c $$(PNR_CPUS) $$(PNR_CMD)" taskset -c $$(PNR_CPUS) $$(PNR_CMD) flow/eco_metal.tcl \
+	  > $(BUILD)/$(1)/route/metal.log 2>&1 || { tail -30 $(BUILD)/$(1)/route/metal.log; exit 1; }
+	@grep -h -E '^(SLACK|router|edges|revision|changed layers|neighbours)' $(BUILD)/$(1)/route/summary.rpt
+
+$(BUILD)/$(1)/final/changes.rpt: flow/eco_report.py $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/route/net_lengths.rpt
+	@python3 flow/eco_report.py --start $(ECO_START_$(1))/mca.def --revision $(BUILD)/$(1)/final/mca.def \
+	  --metal-only --name $(1) --output $$@
+
+# Routed length of every rerouted net, for the run record
+$(BUILD)/$(1)/route/net_lengths.rpt: flow/net_lengths.py $(BUILD)/$(1)/final/mca.odb
+	@python3 flow/net_lengths.py $(BUILD)/$(1)/final/mca.def $(BUILD)/$(1)/route/rerouted_nets.txt > $$@.new && mv $$@.new $$@
+
+# The sign-off command's frozen check and goals on the routed layout. The
+# goals include the locked workload and area figures, so the bench and
+# placement checks that measure them run too.
+$(1)-frozen: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/src.done
+	$(SIGNOFF) run signoff/$(1).toml --only frozen,goals,bench,placement -j 4 --out $(BUILD)/signoff/$(1)-frozen
+endef
+
+$(foreach revision,$(ECO_LAYOUT_REVISIONS) $(ECO_METAL_REVISIONS),$(eval $(call eco_common,$(revision))))
 $(foreach revision,$(ECO_LAYOUT_REVISIONS),$(eval $(call eco_layout,$(revision))))
+$(foreach revision,$(ECO_METAL_REVISIONS),$(eval $(call eco_metal,$(revision))))
 
 # A configuration whose except list lacks one removed cell must be refused.
 .PHONY: frozen-check-bad
@@ -152,3 +216,17 @@ frozen-check-bad: $(BUILD)/mca_eco1/final/mca.odb tests/cases/frozen_except_drop
 	     --final $(BUILD)/mca_eco1/final --check; then \
 	  echo "frozen-check-bad: FAIL, a list without a removed cell was accepted"; exit 1; fi
 	@echo "frozen-check-bad: the list without a removed cell was refused"
+
+# The metal-only reports must refuse a layout that changed cells: mca_eco2,
+# a base-layer revision, judged against its own start as if it were one.
+.PHONY: metal-only-bad
+metal-only-bad: $(BUILD)/mca_eco2/final/mca.odb
+	@mkdir -p $(BUILD)/metal-only-bad
+	@if python3 flow/eco_report.py --start $(BUILD)/mca_eco1/final/mca.def --revision $(BUILD)/mca_eco2/final/mca.def \
+	     --metal-only --name mca_eco2 --output $(BUILD)/metal-only-bad/changes.rpt > /dev/null; then \
+	  echo "metal-only-bad: FAIL, the instance report passed a base-layer revision"; exit 1; fi
+	@if python3 flow/frozen_except.py --config signoff/mca_eco3.toml --final $(BUILD)/mca_eco2/final --check \
+	     > $(BUILD)/metal-only-bad/frozen.log; then \
+	  echo "metal-only-bad: FAIL, a [frozen] table without except passed a base-layer revision"; exit 1; fi
+	@echo "metal-only-bad: $$(grep -c '^instances' $(BUILD)/metal-only-bad/changes.rpt) report rows read; $$(grep 'verdict' $(BUILD)/metal-only-bad/changes.rpt)"
+	@echo "metal-only-bad: $$(head -1 $(BUILD)/metal-only-bad/frozen.log)"

@@ -8,7 +8,11 @@ added, removed, resized and moved instances and rerouted nets.
 The base of the 2% bar is the start's placed standard cells: every
 component but the SRAM macros, tap cells and fillers. Fillers are listed
 apart, since fill is redone around the new cells. A net counts as rerouted
-when its wiring differs from the start's, or when it is new or gone."""
+when its wiring differs from the start's, or when it is new or gone.
+
+With --metal-only the bar is zero and covers every component, fillers and
+tap cells too, with its placement status: a metal-only revision keeps all
+of them as they are."""
 
 import argparse
 import re
@@ -63,6 +67,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--renamed", help="pairs of start and revision names of reused spare cells")
     parser.add_argument("--limit", type=float, default=0.02)
+    parser.add_argument("--metal-only", action="store_true")
     options = parser.parse_args()
 
     start, start_nets, start_clocks = read_def(options.start)
@@ -129,6 +134,55 @@ def main():
                 clock_cells.add(inst)
     clock_cells_changed = sorted(name for name in clock_cells
                                  if revision.get(name, (None,))[:3] != start[name][:3])
+
+    # ------------------------------------------------------------------------
+    # Metal-only revision
+    # ------------------------------------------------------------------------
+    if options.metal_only:
+        changes = {"added": [], "removed": [], "resized": [], "moved": []}
+        changes["added"] = [name for name in revision if name not in start]
+        for name, (master, status, place) in start.items():
+            if name not in revision:
+                changes["removed"].append(name)
+                continue
+            new_master, new_status, new_place = revision[name]
+            if new_master != master:
+                changes["resized"].append(name)
+            if (new_status, new_place) != (status, place):
+                changes["moved"].append(name)
+        total = sum(len(names) for names in changes.values())
+        lines = [
+            f"Instance changes of {options.name} against its start, metal only",
+            "",
+            f"Start: {options.start}",
+            f"Every one of the start's {len(start)} components counts, fillers, tap cells and",
+            "SRAM macros included, with its master, place, orientation and placement",
+            "status. A renamed cell counts as removed and added. The bar is zero.",
+            "",
+            f"{'Change':<34} {'Count':>8}",
+            f"{'-' * 34} {'-' * 8}",
+        ]
+        for kind in ("added", "removed", "resized", "moved"):
+            lines.append(f"{'instances ' + kind:<34} {len(changes[kind]):>8}")
+        lines += [
+            f"{'instances changed, sum':<34} {total:>8}",
+            f"{'nets rerouted':<34} {len(rerouted):>8}",
+            f"{'clock nets rerouted':<34} {len(clock_rerouted):>8}",
+            f"{'clock nets with new pins':<34} {len(clock_pins_changed):>8}",
+            f"{'clock cells changed':<34} {len(clock_cells_changed):>8}",
+            "",
+            f"verdict: {'no instance changed' if total == 0 else 'FAIL, instances changed'}",
+            "",
+        ]
+        for kind in ("added", "removed", "resized", "moved"):
+            for name in sorted(changes[kind]):
+                lines.append(f"{kind:<8} {name}")
+        for name in rerouted:
+            lines.append(f"{'rerouted':<8} {name}")
+        with open(options.output, "w") as report:
+            report.write("\n".join(lines) + "\n")
+        print("\n".join(lines[:20]))
+        sys.exit(0 if total == 0 else 1)
 
     # ------------------------------------------------------------------------
     # Table

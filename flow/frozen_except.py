@@ -21,6 +21,10 @@ one of them. Every other entry is replaced by the removed cells, sorted.
 
 With --check the configuration is left as it is, and the script exits 1
 when its list differs from the one that the files give.
+
+A [frozen] table without an except list, as a metal-only revision has,
+passes only when all four lists of the layout, clock_leaves.txt among
+them, are empty, fillers included, and is never written.
 """
 
 import argparse
@@ -46,10 +50,6 @@ def main():
     if not table:
         sys.exit(f"frozen_except: {options.config} has no [frozen] table")
     listing = re.search(r"^except\s*=\s*\[(.*?)^\]", table.group(1), re.M | re.S)
-    if not listing:
-        sys.exit(f"frozen_except: the [frozen] table of {options.config} has no except list")
-    old = re.findall(r'"([^"]*)"', listing.group(1))
-    patterns = [entry for entry in old if "*" in entry and not entry.startswith("FILLER")]
 
     def read(name):
         try:
@@ -57,6 +57,19 @@ def main():
                 return [unescape(line) for line in handle if line.strip()]
         except OSError as error:
             sys.exit(f"frozen_except: {error}")
+
+    if not listing:
+        lists = ("removed_cells.txt", "added_flops.txt", "renamed_cells.txt", "clock_leaves.txt")
+        changes = [(name, listed) for name in lists for listed in read(name)]
+        if not changes:
+            print(f"frozen_except: {options.config}: no except list, and the layout lists no change")
+            return 0
+        print(f"frozen_except: {options.config} has no except list, but the layout lists {len(changes)} changes")
+        for name, listed in changes[:20]:
+            print(f"  {name}: {listed}")
+        return 1
+    old = re.findall(r'"([^"]*)"', listing.group(1))
+    patterns = [entry for entry in old if "*" in entry and not entry.startswith("FILLER")]
 
     removed = sorted(name for name in read("removed_cells.txt") if not name.startswith("FILLER"))
     added = read("added_flops.txt")

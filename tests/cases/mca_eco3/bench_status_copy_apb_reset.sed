@@ -1,0 +1,7 @@
+# ============================================================================
+# bench_status_copy_apb_reset.sed : reserve copy kept through presetn
+# ============================================================================
+# file: rtl/mca_regs_apb.sv
+# run: reserve_status
+# says: regs: reserve copy set after a reset
+s/reserve_copy <= ~copy_reset \& snapshot_reserve;/reserve_copy <= ~core_in_reset \& snapshot_reserve;/

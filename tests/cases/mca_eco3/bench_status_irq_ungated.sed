@@ -1,0 +1,7 @@
+# ============================================================================
+# bench_status_irq_ungated.sed : reserve interrupt ignores its enable
+# ============================================================================
+# file: rtl/mca_regs_apb.sv
+# run: reserve_status
+# says: from neither source
+s/(reserve_copy \& irq_reserve_enable)/reserve_copy/
