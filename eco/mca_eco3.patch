@@ -318,7 +318,7 @@ diff -ruN a/tb/mca_apb_agent.sv b/tb/mca_apb_agent.sv
 +    if (!value[1]) model.not_busy_seen(cycle);
 +    if (value[3]) reserve_read_at = pcycle;
 +    if (!(setup >= reset_from && setup < reset_until + 16))
-+      model.check_reserve_bit(value[3], setup_cycle - 16 * clk_per_pclk - 2, cycle + 1, setup);
++      model.check_reserve_bit(value[3], setup_cycle - 16 * clk_per_pclk - 2, cycle, setup);
 +    irq_expected = (value[2] & irq_enable[0]) | (value[3] & irq_enable[1]);
 +    if (irq_at_done && !irq_expected)
 +      model.fail($sformatf("apb_irq high in pclk cycle %0d from neither source: STATUS 0x%08h, IRQ_ENABLE 0x%0h",
@@ -908,7 +908,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
      $display("FIGURE cycles %0d", cycle);
    endtask
  
-@@ -2357,6 +2625,249 @@
+@@ -2357,6 +2625,250 @@
    endtask
  
    // ==========================================================================
@@ -969,6 +969,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
 +    total = model.num_banks * TAGS_PER_BANK;
 +    u_rsp.set_ready(100);
 +    u_ack.auto_ack = 1'b0;
++    u_apb.write(REG_TIMEOUT, TIMEOUT_DEFAULT);
 +
 +    // IRQ_ENABLE, both bits apart
 +    expect_irq_enable(32'h1, "reset value");
@@ -1158,7 +1159,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // Run
    // ==========================================================================
    initial begin
-@@ -2368,13 +2879,14 @@
+@@ -2368,13 +2880,14 @@
        "apb_reset":         begin watchdog = 60000;  test_apb_reset();         end
        "reset_first_cycle": begin watchdog = 40000;  test_reset_first_cycle(); end
        "errors":            begin watchdog = 40000;  test_errors();            end

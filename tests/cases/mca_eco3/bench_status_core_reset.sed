@@ -1,7 +1,7 @@
 # ============================================================================
-# bench_status_core_reset.sed : snapshot bit not cleared by the core reset
+# bench_status_core_reset.sed : reserve copy kept through the core reset
 # ============================================================================
-# file: rtl/mca_regs_core.sv
-# run: reserve_status
-# says: regs: snapshot reserve bit set in the core reset
-s/snapshot_reserve <= ~core_reset \& reserve_in_force;/snapshot_reserve <= reserve_in_force;/
+# file: rtl/mca_regs_apb.sv
+# run: core_reset
+# says: core reset: apb_irq still high in pclk cycle
+s/reserve_copy <= ~copy_reset \& snapshot_reserve;/reserve_copy <= core_in_reset ? reserve_copy : ~apb_reset \& snapshot_reserve;/
