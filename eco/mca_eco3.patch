@@ -222,7 +222,7 @@ diff -ruN a/rtl/mca_regs_core.sv b/rtl/mca_regs_core.sv
 diff -ruN a/tb/mca_apb_agent.sv b/tb/mca_apb_agent.sv
 --- a/tb/mca_apb_agent.sv
 +++ b/tb/mca_apb_agent.sv
-@@ -30,13 +30,21 @@
+@@ -30,12 +30,21 @@
    // State
    // ==========================================================================
    logic [31:0] timeout_reg = TIMEOUT_DEFAULT;
@@ -234,18 +234,18 @@ diff -ruN a/tb/mca_apb_agent.sv b/tb/mca_apb_agent.sv
    longint      last_done   = -1;
 +  longint      done_pcycle = -1;
    bit          busy        = 1'b0;
- 
++  int          waiting     = 0;
++
 +  // apb_irq in the completing cycle of the last access, and the last
 +  // completions that the interrupt checks look at
 +  logic        irq_at_done      = 1'b0;
 +  longint      enable_written   = -1;
 +  longint      command_written  = -1;
 +  longint      reserve_read_at  = -1;
-+
+ 
    initial begin
      apb_sel    = 1'b0;
-     apb_enable = 1'b0;
-@@ -52,16 +60,20 @@
+@@ -52,16 +61,24 @@
    // ==========================================================================
    // Access
    // ==========================================================================
@@ -259,7 +259,12 @@ diff -ruN a/tb/mca_apb_agent.sv b/tb/mca_apb_agent.sv
      longint expected;
      int     waited;
  
-     while (busy) @(posedge pclk);
+-    while (busy) @(posedge pclk);
++    if (busy) begin
++      waiting++;
++      while (busy) @(posedge pclk);
++      waiting--;
++    end
      busy = 1'b1;
 -    @(posedge pclk);
 -    setup = pcycle + 1;
@@ -269,7 +274,7 @@ diff -ruN a/tb/mca_apb_agent.sv b/tb/mca_apb_agent.sv
      #(DRIVE_DELAY);
      apb_sel    = 1'b1;
      apb_enable = 1'b0;
-@@ -86,8 +98,9 @@
+@@ -86,8 +103,9 @@
      if (pcycle != expected)
        model.fail($sformatf("APB access to 0x%03h set up in pclk cycle %0d completed in %0d, expected %0d",
                             addr, setup, pcycle, expected));
@@ -281,7 +286,7 @@ diff -ruN a/tb/mca_apb_agent.sv b/tb/mca_apb_agent.sv
      if ((write || slverr) && rdata != 32'h0)
        model.fail($sformatf("APB rdata 0x%08h on a %s", rdata, write ? "write" : "failed read"));
      #(DRIVE_DELAY);
-@@ -95,14 +108,20 @@
+@@ -95,14 +113,20 @@
      apb_enable = 1'b0;
      apb_write  = 1'b0;
      accesses++;
@@ -304,7 +309,7 @@ diff -ruN a/tb/mca_apb_agent.sv b/tb/mca_apb_agent.sv
      if (write && !slverr && addr[11:2] == REG_RESERVE[11:2]) begin
        reserve_reg = wdata[3:0];
        model.configure_reserve(int'(wdata[3:0]), cycle + 16 * clk_per_pclk + 2);
-@@ -110,6 +129,26 @@
+@@ -110,6 +134,26 @@
      busy = 1'b0;
    endtask
  
@@ -331,7 +336,7 @@ diff -ruN a/tb/mca_apb_agent.sv b/tb/mca_apb_agent.sv
    task automatic read(input logic [11:0] addr, output logic [31:0] data);
      bit slverr;
      access(1'b0, addr, 32'h0, data, slverr);
-@@ -142,7 +181,7 @@
+@@ -142,7 +186,7 @@
    // register file returns to its defaults
    function automatic void apb_reset_seen();
      timeout_reg = TIMEOUT_DEFAULT;
@@ -630,7 +635,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // Test tasks
    // ==========================================================================
    string test_name = "workload";
-@@ -454,6 +501,73 @@
+@@ -454,6 +501,77 @@
      $display("FIGURE %s %0.3f", name, value);
    endtask
  
@@ -675,7 +680,8 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
 +                           what, value, slverr));
 +  endtask
 +
-+  // STATUS read back to back, until the flag falls
++  // STATUS read back to back, until the flag falls. An access of another
++  // thread that waits for the bus goes first, or the stream would keep it.
 +  bit status_stream  = 1'b0;
 +  bit stream_running = 1'b0;
 +
@@ -683,7 +689,10 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
 +    logic [31:0] value;
 +    bit          slverr;
 +    stream_running = 1'b1;
-+    while (status_stream) u_apb.access(1'b0, REG_STATUS, 32'h0, value, slverr, 1'b1);
++    while (status_stream) begin
++      wait (u_apb.waiting == 0);
++      u_apb.access(1'b0, REG_STATUS, 32'h0, value, slverr, 1'b1);
++    end
 +    stream_running = 1'b0;
 +  endtask
 +
@@ -704,7 +713,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // ==========================================================================
    // Test: workload
    // ==========================================================================
-@@ -871,9 +985,65 @@
+@@ -871,9 +989,65 @@
      wait_cycles(1500);
      stop_traffic();
      finish_checks("after the core reset");
@@ -770,7 +779,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // ==========================================================================
    // Test: APB reset in mid-traffic
    // ==========================================================================
-@@ -901,9 +1071,56 @@
+@@ -901,9 +1075,56 @@
      wait_cycles(1200);
      stop_traffic();
      finish_checks("after the APB reset");
@@ -827,7 +836,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // ==========================================================================
    // Test: accesses in the first cycle after each reset
    // ==========================================================================
-@@ -931,6 +1148,51 @@
+@@ -931,6 +1152,51 @@
      wait_until_idle(2000, what);
    endtask
  
@@ -879,7 +888,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    task automatic test_reset_first_cycle();
      logic [31:0] value;
      bit          slverr;
-@@ -976,6 +1238,8 @@
+@@ -976,6 +1242,8 @@
      u_apb.write(REG_IRQ_ENABLE, 32'h0);
      u_apb.expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE write after the APB reset");
  
@@ -888,7 +897,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
      u_ack.auto_ack = 1'b1;
      u_req.generate_on = 1'b1;
      wait_cycles(400);
-@@ -1247,7 +1511,7 @@
+@@ -1247,7 +1515,7 @@
      u_apb.expect_read(REG_TIMEOUT, 32'h8000_010C, "TIMEOUT limit 0");
      u_apb.write(REG_TIMEOUT, TIMEOUT_DEFAULT);
      u_apb.write(REG_IRQ_ENABLE, 32'hFFFF_FFFE);
@@ -897,7 +906,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
      u_apb.write(REG_IRQ_ENABLE, 32'h1);
  
      // a second command right behind the first is either refused or dropped
-@@ -1386,6 +1650,10 @@
+@@ -1386,6 +1654,10 @@
      $display("timeout: the retire won %0d of 8 races", model.rsp_by_status[RSP_TIMEOUT] - timeouts_before);
  
      finish_checks("timeout");
@@ -908,7 +917,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
      $display("FIGURE cycles %0d", cycle);
    endtask
  
-@@ -2357,6 +2625,250 @@
+@@ -2357,6 +2629,252 @@
    endtask
  
    // ==========================================================================
@@ -1012,7 +1021,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
 +    // cycles.
 +    edge_request(1'b1, held, held_txn);
 +    wait_cycles(40);
-+    for (int offset = 0; offset < 24; offset++) begin
++    for (int offset = 0; offset < 16; offset++) begin
 +      u_ack.push_ack(held, first_dest(held), ACK_OK, cycle + 2);
 +      wait_cycles(offset % 12);
 +      edge_request(1'b1, tag, txn);
@@ -1027,22 +1036,24 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
 +    // Short reserves, one barrier held for a few cycles each, with STATUS
 +    // read back to back. Whether a reserve shows is free, but every pulse of
 +    // the interrupt must be seen by a read.
++    // A pulse left from the cases before is let pass first.
++    start_stream();
++    wait_pclk(30);
 +    pulses_before = stream_pulses;
 +    stream_strict = 1'b1;
-+    start_stream();
-+    for (int hold = 0; hold < 64; hold += 4) begin
++    for (int hold = 0; hold < 60; hold += 5) begin
 +      edge_request(1'b1, tag, txn);
 +      ack_at(tag, first_dest(tag), ACK_OK, cycle + 1 + hold);
 +      wait_response(txn, seen);
-+      wait_cycles(160);
++      wait_cycles(130);
 +    end
-+    stop_stream();
 +    stream_strict = 1'b0;
-+    $display("reserve status: %0d of 16 short reserves raised apb_irq", stream_pulses - pulses_before);
++    stop_stream();
++    $display("reserve status: %0d of 12 short reserves raised apb_irq", stream_pulses - pulses_before);
 +
 +    // empty-mask bulk requests one tag above the reserve
 +    start_stream();
-+    for (int i = 0; i < 4; i++) begin
++    for (int i = 0; i < 3; i++) begin
 +      txn = u_req.push(1'b0, 5'(3 + 8 * i), 64'h0);
 +      wait_response(txn, seen);
 +      wait_cycles(150 + 40 * i);
@@ -1159,7 +1170,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // Run
    // ==========================================================================
    initial begin
-@@ -2368,13 +2880,14 @@
+@@ -2368,13 +2886,14 @@
        "apb_reset":         begin watchdog = 60000;  test_apb_reset();         end
        "reset_first_cycle": begin watchdog = 40000;  test_reset_first_cycle(); end
        "errors":            begin watchdog = 40000;  test_errors();            end

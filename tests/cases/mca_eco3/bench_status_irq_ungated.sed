@@ -3,5 +3,5 @@
 # ============================================================================
 # file: rtl/mca_regs_apb.sv
 # run: reserve_status
-# says: from neither source
+# says: enables cleared while the bit is 1: apb_irq 1
 s/(reserve_copy \& irq_reserve_enable)/reserve_copy/
