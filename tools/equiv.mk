@@ -14,10 +14,16 @@ EQUIV_RUN     ?= $(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
 EQUIV_WALL_S  ?= 3600
 EQUIV_RSS_GB  ?= 24
 
+# A metal-only revision lists the spare flip-flops that hold its new
+# registers, as SPARE REGISTER lines, and the copy gives them the names that
+# the revision's synthesized netlist EQUIV_NAMES has for them.
+EQUIV_REGISTERS ?=
+EQUIV_NAMES     ?=
+
 EQUIV_DIR     := $(BUILD)/equiv
 EQUIV_REF     := $(EQUIV_DIR)/ref/ref.v
 EQUIV_JOB     := tools/equiv/mca.yaml.in
-EQUIV_SCRIPTS := tools/equiv/run.sh tools/equiv/remove_ports.py $(EQUIV_JOB)
+EQUIV_SCRIPTS := tools/equiv/run.sh tools/equiv/remove_ports.py tools/equiv/rename_registers.py $(EQUIV_JOB)
 
 # The RTL ties the scan outputs low and the layout stitches them, so they
 # leave both designs, and scan_en is held at 0 in the job.
@@ -38,7 +44,7 @@ EQUIV_MACROS  := fakeregfile_128x64 fakeram7_256x32
 EQUIV_ENV = EQUIV_REF=$(EQUIV_REF) EQUIV_HINTS=$(EQUIV_HINTS) EQUIV_JOB=$(EQUIV_JOB) \
             EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
             EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_RSS_GB=$(EQUIV_RSS_GB) \
-            EQUIV_CMD="$(EQUIV_CMD)"
+            EQUIV_CMD="$(EQUIV_CMD)" EQUIV_REGISTERS="$(EQUIV_REGISTERS)" EQUIV_NAMES="$(EQUIV_NAMES)"
 
 # ----------------------------------------------------------------------------
 # Reference
@@ -59,7 +65,7 @@ $(EQUIV_REF): $(STAMPS)/equiv_ref
 # ----------------------------------------------------------------------------
 .PHONY: equiv equiv-fault
 
-equiv: $(EQUIV_REF) $(EQUIV_NETLIST) $(EQUIV_SCRIPTS)
+equiv: $(EQUIV_REF) $(EQUIV_NETLIST) $(EQUIV_SCRIPTS) $(EQUIV_REGISTERS)
 	@$(EQUIV_ENV) tools/equiv/run.sh $(EQUIV_DIR)/$(EQUIV_RUN) $(EQUIV_NETLIST)
 
 # The synthesized netlist with one gate changed must be found different, with
@@ -67,7 +73,7 @@ equiv: $(EQUIV_REF) $(EQUIV_NETLIST) $(EQUIV_SCRIPTS)
 EQUIV_FAULT_CASE    := tests/cases/equiv_request_gate.sed
 EQUIV_FAULT_NETLIST := $(EQUIV_DIR)/fault-input/mca.v
 
-equiv-fault: $(EQUIV_REF) $(SYNTH_NETLIST) $(EQUIV_SCRIPTS) $(EQUIV_FAULT_CASE)
+equiv-fault: $(EQUIV_REF) $(SYNTH_NETLIST) $(EQUIV_SCRIPTS) $(EQUIV_FAULT_CASE) $(EQUIV_REGISTERS)
 	@mkdir -p $(dir $(EQUIV_FAULT_NETLIST))
 	@sed -f $(EQUIV_FAULT_CASE) $(SYNTH_NETLIST) > $(EQUIV_FAULT_NETLIST)
 	@changed=$$(diff $(SYNTH_NETLIST) $(EQUIV_FAULT_NETLIST) | grep -c '^>' || true); \

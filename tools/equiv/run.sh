@@ -28,6 +28,15 @@ cp "$EQUIV_REF.boxes" "$run_dir/in/ref.v.boxes"
 cp -r "$EQUIV_HINTS" "$run_dir/in/stages"
 python3 "$here/remove_ports.py" mca "$netlist" "$run_dir/in/net.v" $EQUIV_REMOVED_PORTS
 
+# A metal-only revision's new registers sit in spare flip-flops: the copy
+# gives each the name that the synthesized stage has for its register.
+if [ -n "${EQUIV_REGISTERS:-}" ]; then
+  [ -f "$EQUIV_REGISTERS" ] || { echo "equivalence: $EQUIV_REGISTERS is missing"; exit 5; }
+  [ -f "${EQUIV_NAMES:-}" ] || { echo "equivalence: no synthesized netlist to take the register names from"; exit 5; }
+  python3 "$here/rename_registers.py" "$run_dir/in/net.v" "$EQUIV_REGISTERS" "$EQUIV_NAMES" \
+    || { echo "equivalence: the spare flip-flops could not be named"; exit 5; }
+fi
+
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
