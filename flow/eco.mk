@@ -68,7 +68,8 @@ $(BUILD)/$(1)/final/mca.gds: $(STAMPS)/$(1)-stream
 $(1)-equiv: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/synth/mca.v
 	@$$(MAKE) --no-print-directory equiv -o $(BUILD)/$(1)/final/mca.v \
 	  RTL_FILES="$(call eco_rtl,$(1))" STAMPS=$(BUILD)/$(1)/stamps EQUIV_DIR=$(BUILD)/$(1)/equiv \
-	  EQUIV_HINTS=$(BUILD)/$(1)/synth/stages EQUIV_NETLIST=$(BUILD)/$(1)/final/mca.v
+	  EQUIV_HINTS=$(BUILD)/$(1)/synth/stages EQUIV_NETLIST=$(BUILD)/$(1)/final/mca.v \
+	  EQUIV_REGISTERS=$(wildcard eco/$(1).registers) EQUIV_NAMES=$(BUILD)/$(1)/synth/mca.v
 
 $(1)-scan-sim: $(BUILD)/$(1)/final/mca.odb
 	@$$(MAKE) --no-print-directory scan-sim -o $(BUILD)/place/mca.odb SCAN_SIM_DIR=$(BUILD)/$(1)/scan-sim \
@@ -193,6 +194,16 @@ $(BUILD)/$(1)/final/changes.rpt: flow/eco_report.py $(BUILD)/$(1)/final/mca.odb 
 # Routed length of every rerouted net, for the run record
 $(BUILD)/$(1)/route/net_lengths.rpt: flow/net_lengths.py $(BUILD)/$(1)/final/mca.odb
 	@python3 flow/net_lengths.py $(BUILD)/$(1)/final/mca.def $(BUILD)/$(1)/route/rerouted_nets.txt > $$@.new && mv $$@.new $$@
+
+# The routed netlist with one spare gate of the edit changed must be found
+# different through the same named copy, with exit 1.
+.PHONY: $(1)-equiv-fault
+$(1)-equiv-fault: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/synth/mca.v
+	@$$(MAKE) --no-print-directory equiv-fault -o $(BUILD)/$(1)/final/mca.v \
+	  RTL_FILES="$(call eco_rtl,$(1))" STAMPS=$(BUILD)/$(1)/stamps EQUIV_DIR=$(BUILD)/$(1)/equiv \
+	  EQUIV_HINTS=$(BUILD)/$(1)/synth/stages SYNTH_NETLIST=$(BUILD)/$(1)/final/mca.v \
+	  EQUIV_FAULT_CASE=tests/cases/$(1)/equiv_spare_gate.sed EQUIV_REGISTERS=eco/$(1).registers \
+	  EQUIV_NAMES=$(BUILD)/$(1)/synth/mca.v
 
 # The sign-off command's frozen check and goals on the routed layout. The
 # goals include the locked workload and area figures, so the bench and
