@@ -581,19 +581,20 @@ diff -ruN a/tb/mca_ref_pkg.sv b/tb/mca_ref_pkg.sv
 diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
 --- a/tb/mca_tb.sv
 +++ b/tb/mca_tb.sv
-@@ -246,6 +246,53 @@
+@@ -246,6 +246,54 @@
    end
  
    // ==========================================================================
 +  // Reserve status and interrupt
 +  // ==========================================================================
-+  // The free counts are recorded once the agents have taken the edge, as a
-+  // request in the next cycle sees them. The idle time needs 512 quiet
-+  // cycles, and a few more are waited for the sake of the edge.
++  // The free counts are recorded at the falling edge, once the agents have
++  // taken the rising one, as a request in the next cycle sees them; the
++  // falling edge is a time step that the simulator evaluates anyway, so the
++  // record costs no step of its own. The idle time needs 512 quiet cycles,
++  // and a few more are waited for the sake of the edge.
 +  longint last_activity = 0;
 +
-+  always @(posedge clk) begin
-+    #(clk_period / 8.0);
++  always @(negedge clk) begin
 +    if (req_valid || ack_valid != '0 || rsp_ready != 4'hF) last_activity = cycle + 1;
 +    if (u_apb.command_written > last_activity) last_activity = u_apb.command_written;
 +    if (cycle >= last_activity + 520) model.idle_seen(cycle + 1);
@@ -635,7 +636,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // Test tasks
    // ==========================================================================
    string test_name = "workload";
-@@ -454,6 +501,77 @@
+@@ -454,6 +502,77 @@
      $display("FIGURE %s %0.3f", name, value);
    endtask
  
@@ -713,7 +714,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // ==========================================================================
    // Test: workload
    // ==========================================================================
-@@ -871,9 +989,65 @@
+@@ -871,9 +990,65 @@
      wait_cycles(1500);
      stop_traffic();
      finish_checks("after the core reset");
@@ -779,7 +780,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // ==========================================================================
    // Test: APB reset in mid-traffic
    // ==========================================================================
-@@ -901,9 +1075,56 @@
+@@ -901,9 +1076,56 @@
      wait_cycles(1200);
      stop_traffic();
      finish_checks("after the APB reset");
@@ -836,7 +837,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // ==========================================================================
    // Test: accesses in the first cycle after each reset
    // ==========================================================================
-@@ -931,6 +1152,51 @@
+@@ -931,6 +1153,51 @@
      wait_until_idle(2000, what);
    endtask
  
@@ -888,7 +889,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    task automatic test_reset_first_cycle();
      logic [31:0] value;
      bit          slverr;
-@@ -976,6 +1242,8 @@
+@@ -976,6 +1243,8 @@
      u_apb.write(REG_IRQ_ENABLE, 32'h0);
      u_apb.expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE write after the APB reset");
  
@@ -897,7 +898,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
      u_ack.auto_ack = 1'b1;
      u_req.generate_on = 1'b1;
      wait_cycles(400);
-@@ -1247,7 +1515,7 @@
+@@ -1247,7 +1516,7 @@
      u_apb.expect_read(REG_TIMEOUT, 32'h8000_010C, "TIMEOUT limit 0");
      u_apb.write(REG_TIMEOUT, TIMEOUT_DEFAULT);
      u_apb.write(REG_IRQ_ENABLE, 32'hFFFF_FFFE);
@@ -906,7 +907,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
      u_apb.write(REG_IRQ_ENABLE, 32'h1);
  
      // a second command right behind the first is either refused or dropped
-@@ -1386,6 +1654,10 @@
+@@ -1386,6 +1655,10 @@
      $display("timeout: the retire won %0d of 8 races", model.rsp_by_status[RSP_TIMEOUT] - timeouts_before);
  
      finish_checks("timeout");
@@ -917,7 +918,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
      $display("FIGURE cycles %0d", cycle);
    endtask
  
-@@ -2357,6 +2629,252 @@
+@@ -2357,6 +2630,252 @@
    endtask
  
    // ==========================================================================
@@ -1170,7 +1171,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // Run
    // ==========================================================================
    initial begin
-@@ -2368,13 +2886,14 @@
+@@ -2368,13 +2887,14 @@
        "apb_reset":         begin watchdog = 60000;  test_apb_reset();         end
        "reset_first_cycle": begin watchdog = 40000;  test_reset_first_cycle(); end
        "errors":            begin watchdog = 40000;  test_errors();            end
