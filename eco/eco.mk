@@ -14,6 +14,12 @@ ECO_THREADS         ?= $(BENCH_THREADS)
 ECO_BUILD_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(ECO_THREADS) \
                    --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
+# A spoiled copy runs one short run, and only whether it fails counts, so it
+# is built without optimization: mca_eco3's bench has one 25 MB source file,
+# which took over 20 minutes at -O1.
+ECO_FAULT_BUILD_FLAGS := $(filter-out -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1",$(ECO_BUILD_FLAGS)) \
+                         -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
+
 # A revision is built only once its patch exists
 ECO_BUILT := $(foreach rev,$(ECO_REVISIONS),$(if $(wildcard eco/$(rev).patch),$(rev)))
 
@@ -125,7 +131,7 @@ $(1)-bench-fault: $(BUILD)/$(1)/src.done $(BENCH_CELLS)
 	    rm -rf $$$$dir/src $$$$dir/obj $$$$dir/mca_tb; mv $$$$dir/next $$$$dir/src; \
 	  files=$$$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(BUILD)/$(1)/src/design.json \
 	         | sed "s|$(BUILD)/$(1)/src/|$$$$dir/src/|g"); \
-	  if ! $(SIM_VERILATOR) $(ECO_BUILD_FLAGS) \
+	  if ! $(SIM_VERILATOR) $(ECO_FAULT_BUILD_FLAGS) \
 	       --top-module mca_tb -Mdir $$$$dir/obj -o $$$$(realpath -m $$$$dir)/mca_tb \
 	       $(BENCH_CELLS) $$$$dir/src/models/fakeregfile_128x64.sv $$$$dir/src/models/fakeram7_256x32.sv $$$$files \
 	       > $$$$dir/build.log 2>&1; then \
