@@ -204,7 +204,7 @@ The neighbors must also keep these rules of Korhogo-MCA interface:
 10 Revisions
 ============
 
-Three netlists of the block exist: the frozen design and the two later
+Four netlists of the block exist: the frozen design and the three later
 revisions of Korhogo-MCA specification, section 11. Software tells them
 apart by ``ID.revision`` at address 0x000, as listed below.
 
@@ -217,6 +217,9 @@ frozen design   0x01             none
 ``mca_eco2``    0x03             ``mca_eco1``, and the allocator withholds the last
                                  ``RESERVE`` free tags from requests with
                                  ``flush_ordered`` 0
+``mca_eco3``    0x04             ``mca_eco2``, and ``apb_irq`` may also rise while the
+                                 reserve is in force, once software sets
+                                 ``IRQ_ENABLE[1]``
 ==============  ===============  ========================================================
 
 ``RESERVE`` is a read-write register at 0x038 in ``mca_eco2`` only. Its
@@ -228,6 +231,31 @@ rules of the request port within the reserve are those of Korhogo-MCA
 interface, section 14. A replicator must therefore be able to replace a
 waiting bulk request by a barrier (section 4.2 of that document).
 
+``mca_eco3`` adds two register bits and no port (Korhogo-MCA interface,
+section 15). ``STATUS[3]``, ``reserve``, reads 1 while the reserve of
+``mca_eco2`` is in force, through the same snapshot as ``FREE_TAGS``.
+``IRQ_ENABLE[1]`` is the reserve interrupt enable; it resets to 0 with
+``presetn`` and keeps its value over a core reset. ``apb_irq`` is then high
+while ``LOG_TAG.valid`` and ``IRQ_ENABLE[0]`` are 1, or while
+``STATUS.reserve`` and ``IRQ_ENABLE[1]`` are 1. The reserve term is a
+level, not a latched event: it falls by itself once a snapshot shows the
+reserve ended, so the chip's interrupt controller must take ``apb_irq`` as
+a level, and a handler tells the two sources apart by ``STATUS`` bits 2
+and 3 (section 15.3 of that document). With ``IRQ_ENABLE[1]`` at 0, its
+reset value, every port and register behaves as in ``mca_eco2`` apart from
+``ID`` and ``STATUS[3]``, so software written for ``mca_eco2`` runs
+unchanged. In the earlier revisions both bits read 0 and ``IRQ_ENABLE[1]``
+ignores writes.
+
+``mca_eco3`` is a metal-only change: every cell of ``mca_eco2``'s layout,
+fillers and taps included, keeps its master, place, orientation and name,
+and the revision takes unused spare cells by new wires and vias on M2 to
+M7 and V1 to V6 (specification, section 11.3). Its base layers are those
+of ``mca_eco2``, so a chip that has taped out ``mca_eco2``'s base layers
+takes ``mca_eco3`` by its metal layers. The spare flip-flops that hold its
+registers were on their clock leaves and scan chains from the first
+floorplan, so its scan chains have the lengths of ``mca_eco2``'s.
+
 The revisions change no pin, clock, reset, port budget or power feed
 point. Each is an ECO on the routed layout before it, with the clock tree
 unchanged, so the abstract pins, the outline, the clock insertion and the
@@ -237,10 +265,12 @@ and scan chains, so the chain lengths of section 5 change by at most the
 new flip-flops of each revision, as its run record gives.
 
 Each revision's views are built into a folder of its own by ``make
-mca_eco1-handoff`` and ``make mca_eco2-handoff``, in ``build/mca_eco1/handoff``
-and ``build/mca_eco2/handoff``, with the same files as section 6, and
-``make mca_eco1-handoff-check`` and ``make mca_eco2-handoff-check`` hold
-them to the revision's netlist and layout. A chip takes the views of one
+REV-handoff``, in ``build/REV/handoff`` for REV ``mca_eco1``, ``mca_eco2``
+and ``mca_eco3``, with the same files as section 6, and ``make
+REV-handoff-check`` holds them to the revision's netlist and layout.
+``build/mca_eco3/handoff`` holds the views of ``mca_eco3``: its GDS differs
+from ``mca_eco2``'s in the metal and via layers alone, and its netlist,
+Liberty, SPEF and SDC are its own. A chip takes the views of one
 revision only: the netlist, GDS, LEF, Liberty, SPEF and SDC of different
 folders do not mix. The Liberty models, SPEF and every figure on a path
 through an SRAM rest on the macros' typical-only views and are estimates,

@@ -1310,9 +1310,9 @@ waits, and then replaces it with a barrier, which must be granted.
 
 The runs of ``mca_eco3`` are those of ``mca_eco2``, from its own patched
 testbench. Its directed cases for the reserve status and interrupt of
-section 11.3 make up ``+test=reserve_status``, which also runs within the
-twelve runs of the revision's ``design.json``, so the revision keeps to
-twelve runs. The cases and the run that each joins are listed below.
+section 11.3 make up ``+test=reserve_status``, which also runs at the end
+of ``+test=timeout``, one of the twelve runs of the revision's
+``design.json``, so the revision keeps to twelve runs. The cases and the run that each joins are listed below.
 
 =============================  =====================================================================
 Run                            Cases in ``mca_eco3``
