@@ -151,17 +151,19 @@ CI_STEPS ?= test mca_eco1-test mca_eco2-test synth place layout-check layout-che
             mca_eco2-layout mca_eco2-route-check mca_eco2-changes \
             mca_eco1-frozen-check mca_eco2-frozen-check frozen-check-bad \
             mca_eco1-equiv mca_eco2-equiv \
-            mca_eco3-layout mca_eco3-route-check mca_eco3-changes mca_eco3-frozen-check metal-only-bad
+            mca_eco3-test mca_eco3-layout mca_eco3-route-check mca_eco3-changes mca_eco3-frozen-check metal-only-bad \
+            mca_eco3-frozen mca_eco3-equiv
 
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
+	  echo "ci: $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
+	    passed=$$((passed + 1)); result=passed; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; \
 	  fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
