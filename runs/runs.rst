@@ -36,6 +36,7 @@ r16  mca_eco2 on r16 eco1     eco route  +25.5  0       +9.7   0         0    n/
 r17  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
 r17  mca_eco1 on r17 (clean)  eco route  +25.5  0       +14.9  0         0    n/a
 r17  mca_eco2 on r17 eco1     eco route  +25.5  0       +9.7   0         0    n/a
+r18  mca_eco3 on r18 eco2     metal      +17.1  0       +9.2   0         0    n/a
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -73,3 +74,6 @@ flow runs that mended what it found.
   signed off, and the release run of mca_eco2.
 * r17_release.rst: make signoff on a clean checkout of the release
   commit, all three levels signed off and recorded, and the release runs.
+* r18_mca_eco3.rst: revision mca_eco3, metal only on mca_eco2's layout:
+  spare budget, rerouted nets and layers, timing, equivalence, tests, and
+  the mutant run of the latency run's round-robin bound.
