@@ -268,9 +268,10 @@ Each revision's views are built into a folder of its own by ``make
 REV-handoff``, in ``build/REV/handoff`` for REV ``mca_eco1``, ``mca_eco2``
 and ``mca_eco3``, with the same files as section 6, and ``make
 REV-handoff-check`` holds them to the revision's netlist and layout.
-``build/mca_eco3/handoff`` holds the views of ``mca_eco3``: its GDS differs
-from ``mca_eco2``'s in the metal and via layers alone, and its netlist,
-Liberty, SPEF and SDC are its own. A chip takes the views of one
+``build/mca_eco3/handoff`` holds the views of ``mca_eco3``: its netlist,
+Liberty, SPEF and SDC are its own, and the sign-off command's frozen check
+found its base layers, clock tree, ports, pins and outline unchanged
+against ``mca_eco2``'s routed layout (run r19). A chip takes the views of one
 revision only: the netlist, GDS, LEF, Liberty, SPEF and SDC of different
 folders do not mix. The Liberty models, SPEF and every figure on a path
 through an SRAM rest on the macros' typical-only views and are estimates,
