@@ -191,6 +191,14 @@ $(BUILD)/$(1)/final/changes.rpt: flow/eco_report.py $(BUILD)/$(1)/final/mca.odb 
 	@python3 flow/eco_report.py --start $(ECO_START_$(1))/mca.def --revision $(BUILD)/$(1)/final/mca.def \
 	  --metal-only --name $(1) --output $$@
 
+# Picture of the rerouted nets and the spare cells taken, named after the
+# build folder's run, as the README's picture is
+.PHONY: $(1)-picture
+$(1)-picture: $(BUILD)/$(1)/final/$(1)_nets.png
+$(BUILD)/$(1)/final/$(1)_nets.png: flow/eco_picture.py $(BUILD)/$(1)/final/changes.rpt
+	@$$(PYTHON_EXE) flow/eco_picture.py --def $(BUILD)/$(1)/final/mca.def --nets $(BUILD)/$(1)/final/changes.rpt \
+	  --lef $$(PICTURE_LEFS) --png $$@ --name $(1) --run $$(PICTURE_RUN)
+
 # Routed length of every rerouted net, for the run record
 $(BUILD)/$(1)/route/net_lengths.rpt: flow/net_lengths.py $(BUILD)/$(1)/final/mca.odb
 	@python3 flow/net_lengths.py $(BUILD)/$(1)/final/mca.def $(BUILD)/$(1)/route/rerouted_nets.txt > $$@.new && mv $$@.new $$@
