@@ -37,6 +37,10 @@ r17  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28
 r17  mca_eco1 on r17 (clean)  eco route  +25.5  0       +14.9  0         0    n/a
 r17  mca_eco2 on r17 eco1     eco route  +25.5  0       +9.7   0         0    n/a
 r18  mca_eco3 on r18 eco2     metal      +17.1  0       +9.2   0         0    n/a
+r19  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
+r19  mca_eco1 on r19 (clean)  eco route  +25.5  0       +14.9  0         0    n/a
+r19  mca_eco2 on r19 eco1     eco route  +25.5  0       +9.7   0         0    n/a
+r19  mca_eco3 on r19 eco2     metal      +17.1  0       +9.2   0         0    n/a
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -77,3 +81,5 @@ flow runs that mended what it found.
 * r18_mca_eco3.rst: revision mca_eco3, metal only on mca_eco2's layout:
   spare budget, rerouted nets and layers, timing, equivalence, tests, and
   the mutant run of the latency run's round-robin bound.
+* r19_signoff.rst: make signoff on a clean checkout, all four levels
+  signed off and recorded, mca_eco3 for the first time.
