@@ -207,13 +207,25 @@ passed, 0 failed, in 29 minutes. The longest steps were the sign-off
 lock, design, bench, coverage and mutant checks (241 s), the early run on
 the placed design (206 s), ``mca_eco3-frozen`` (176 s), the clock check
 (136 s), the layout through GDS (125 s) and ``mca_eco1-layout`` (96 s).
+A second rehearsal on a clean clone of commit 6eca364, which adds only
+this record, the README and the record file, ran from 01:42 to 02:10 UTC
+beside the release run of section 6: 40 passed, 0 failed, in 28
+minutes.
 
 6 Release runs
 ==============
 
-``signoff run signoff/mca_eco3.toml --release -j 4`` was started alone on
-run r19's build at 01:38 UTC, once the record above was committed (commit
-c6f0cad), in a checkout of that commit. Its verdict is not part of this
-record yet. The release runs of ``mca``, ``mca_eco1`` and ``mca_eco2``,
-whose testbench changed since release 1.0, have not been run, so release
-1.1 is not made.
+``signoff run signoff/mca_eco3.toml --release -j 4`` ran alone on run
+r19's build, in a checkout of commit c6f0cad, which commits the record
+above, from 01:38 to 02:25 UTC (47 minutes), beside the second CI
+rehearsal. It ended in SIGNOFF PASS with 30 checks passed: the 29 of the
+whole run and record, which found every one of the 20 record items
+passing, every recorded figure of ``mca_eco3`` equal to the run's. Its
+report gives release true and no check left unrun::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mca_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release runs of ``mca``, ``mca_eco1`` and ``mca_eco2``, whose
+testbench changed since release 1.0, have not been run, so release 1.1 is
+not made.
