@@ -193,8 +193,8 @@ protocol models, sections 5 and 6). The chip must keep them:
 The neighbors must also keep these rules of Korhogo-MCA interface:
 
 * an ack sender sends only while holding a credit (section 4.3),
-* no ack names a tag that the block has freed and granted again
-  (section 4.3),
+* no ack names a tag that the block has freed and granted again, which
+  counts from the handshake of the request that receives it (section 4.3),
 * every txn_id in flight is unique (section 4.4),
 * ``rsp_ready`` never depends on ``req_ready`` or ``grant_valid``
   (section 4.4),

@@ -196,8 +196,8 @@ banks can take requests. With free tags left in one bank only and
 ``req_valid`` held high, handshakes occur exactly every fourth cycle and
 each grant is still two cycles after its handshake. When no bank can take
 a request, ``req_ready`` stays low and no request is lost. A pending
-command (section 9) takes one allocation step, in which ``req_ready`` is
-low.
+retire or release (section 9) takes one allocation step, in which
+``req_ready`` is low. A log clear takes none.
 
 Which bank and index a request receives is free for verification. The
 granted tag is always FREE before the grant. A request with an empty mask
@@ -218,7 +218,11 @@ ack in cycle c+1 or later.
 
 An ack names a tag that has been granted and not granted again since. An
 ack for a tag that the block has freed and granted again is taken as an ack
-of the new use, so the senders must never send one.
+of the new use, so the senders must never send one. A tag counts as granted
+again from the handshake of the request that receives it, two cycles
+before its grant pulse. An ack at the pin from that cycle on is taken as an
+ack of the new use, and so can an earlier one that still waits in the
+block.
 
 Credits are returned for every ack, dropped ones included. The credit
 timing is an upper bound and not exact. Without contention (an empty lane
@@ -238,6 +242,10 @@ in its lane buffer only when all of these hold:
 * the tag and the status class are equal,
 * its destination is not already in the entry's group,
 * the ack is not flagged for a drop (section 5.2).
+
+The conditions are necessary, not sufficient. Whether an ack that meets
+them merges depends on when the entry leaves for its slot, and is free for
+verification.
 
 A flagged ack never enters a crossbar slot and never merges. It is dropped
 in its lane and its credit returns. An ack that goes straight into the
@@ -266,11 +274,13 @@ handshake, except that a core reset drops them (section 10.1). The order of
 responses, within a lane and across lanes, is free. Responses are matched
 to requests by txn_id, and every txn_id in flight must be unique.
 
-A bank sends at most one response on each response lane in every three
-cycles. After the gather takes a bank's response for lane j, it passes over
-that bank on lane j for the next two cycles, while the other banks may use
-the lane. Responses of one bank for one lane that complete in consecutive
-cycles therefore reach the lane at least three cycles apart.
+The gather takes at most one response of a bank for each lane in every
+three cycles. After the gather takes a bank's response for lane j, it
+passes over that bank on lane j for the next two cycles, while the other
+banks may use the lane, so responses of one bank for one lane that complete
+in consecutive cycles reach the lane at least three cycles apart while
+``rsp_ready[j]`` stays high. After ``rsp_ready[j]`` has been low, the two
+responses held in the lane's output stage can leave in consecutive cycles.
 
 ``rsp_ready`` may be held low for any time, and it must never depend on
 ``req_ready`` or ``grant_valid``. A lane held not-ready blocks the other
@@ -440,11 +450,13 @@ The revision field reads 0x01 in the first revision, 0x02 in ``mca_eco1``,
 The counters, the log, ``STATUS.log_valid`` and ``FREE_TAGS`` live in the
 core and are read through a snapshot that is refreshed continuously. A read
 returns core state that is at most 16 ``pclk`` cycles older than its setup
-cycle. A counter shows an event up to three ``clk`` cycles after the event,
-which lies well inside that bound. ``FREE_TAGS`` is exact once the block is idle, where it equals
-``NUM_BANKS`` x 256 minus the tags in use. While traffic runs it may lag by
-the tags of a few cycles. ``LOG_TAG.valid`` and ``STATUS.log_valid`` are
-read from one copy, so both show the same state of the log. The first
+cycle. A counter shows an event up to three ``clk`` cycles after the
+event, which lies well inside that bound. ``FREE_TAGS`` is exact once the
+block is idle, where it equals ``NUM_BANKS`` x 256 minus the tags in use.
+While traffic runs, a read returns the count of one ``clk`` cycle c of its
+span (section 15.2), which lies between F'(c) and F(c) + 1 (sections 14.2
+and 15.2). ``LOG_TAG.valid`` and ``STATUS.log_valid`` are read from one
+copy, so both show the same state of the log. The first
 snapshot after an APB reset is an exception to the age bound (section
 10.2).
 
@@ -522,9 +534,11 @@ with the snapshot delay of section 6.
 Software gives the core three commands: retire and release through ``CMD``,
 and log clear through ``LOG_TAG``. The write completes at once, and
 ``STATUS.cmd_busy`` is 1 from that write until the core has executed the
-command (for a retire or release, in the tag's bank). A command's response, if any, has then entered the
-bank's response buffer. ``cmd_busy`` clears also when a core reset aborts
-the command, which then has no effect.
+command (for a retire or release, in the tag's bank). It stays 1 for at
+least three ``pclk`` cycles after the write completes, because the
+acknowledge returns through the snapshot. A command's response, if any,
+has then entered the bank's response buffer. ``cmd_busy`` clears also when
+a core reset aborts the command, which then has no effect.
 
 =========  ========================================  =====================================
 Command    Accepted when                             Effect
@@ -659,12 +673,13 @@ that its destination requires, with no other traffic to the bank.
    * - Case
      - Outcome
    * - Two acks to one tag in consecutive cycles, or one and two cycles
-       apart (different destinations)
+       apart (different destinations, on different lanes)
      - Both bits are cleared. When the later ack clears the last set bit,
        the tag completes once, and ``rsp_valid`` rises 8 cycles after the
-       later ack. Two acks to one bank in the same cycle are taken one
-       after the other in a free order, so the response rises 9 cycles
-       after them.
+       later ack. Two acks of one lane in consecutive cycles reach the bank
+       two cycles apart, so the response rises 9 cycles after the later.
+       Two acks to one bank in the same cycle are taken one after the
+       other in a free order, so the response rises 9 cycles after them.
    * - A request handshake and an ack in the same cycle, with the request
        granted a tag in the ack's bank
      - Both take effect. The grant keeps its latency, and the ack is
@@ -682,7 +697,7 @@ that its destination requires, with no other traffic to the bank.
      - The retire is accepted in either order and the ack's bit is
        cleared. One TIMEOUT response.
    * - A duplicate ack one or two cycles behind the completing ack, or
-       any later
+       any later before the tag's next handshake
      - The duplicate finds the tag FREE. It counts one in ``DROP_STALE``,
        with no second response, and the free count is unchanged.
    * - A duplicate ack while the tag is in use
@@ -701,7 +716,8 @@ that its destination requires, with no other traffic to the bank.
      - The order is free. The bit is cleared once. If the ack comes second
        it counts one in ``DUPLICATE``, or one in ``DROP_STALE`` when the
        release freed the tag. If the release comes second it is accepted
-       with no change.
+       with no change while the tag is still RETIRED, and dropped and
+       counted in ``CMD_DROPPED`` when the ack has freed the tag.
    * - A release on a tag that is not RETIRED, or a retire on a FREE or
        RETIRED tag or with another txn_id
      - Dropped, counts one in ``CMD_DROPPED``.
@@ -774,8 +790,8 @@ that its destination requires, with no other traffic to the bank.
 The latencies that the testbench relies on are collected below. Without
 contention means that the ack enters an empty lane buffer, nothing else is
 headed for its bank in the same or the next cycle, no scrub is forced, the
-bank has room, and its response lane is ready with no other response
-waiting for it.
+bank has room, its response lane is ready with no other response waiting
+for it, and its lane sent no ack to its bank in the cycle before.
 
 =====================================  ==================================
 From                                   To

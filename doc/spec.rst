@@ -281,8 +281,8 @@ Korhogo-MCA interface, sections 4 and 10.
      - The gather's output path holds no parity tree.
    * - Gather selects by one-hot grant copies and skips a bank for two
        edges after its grant
-     - No bank is granted twice for one entry. One bank sends at most one
-       response per response lane every three cycles.
+     - No bank is granted twice for one entry. The gather takes at most
+       one response of a bank for each lane in every three cycles.
    * - Event counts registered, counters split after their low five bits
      - A counter shows an event up to three cycles after it.
 
