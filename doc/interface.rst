@@ -512,8 +512,11 @@ tags in index order in the bank's idle cycles, and when it has had no idle
 cycle for 64 cycles, the bank withholds acks for one cycle to take one.
 
 An expired tag is written to the single-entry log when the log is empty
-and ``TIMEOUT.enable`` is 1. When several banks offer a tag in one cycle,
-the lowest bank wins and the others offer theirs again at their next visit.
+and ``TIMEOUT.enable`` is 1. A visit offers its tag for one cycle only.
+When several banks offer a tag in one cycle, the lowest bank wins and the
+others offer theirs again at their next visit, as does a tag that finds the
+log full. The log therefore never takes a tag that has left ALLOCATED and
+ALLOCATED_ERROR, and its txn_id is always that of the tag's current use.
 With no other traffic to its bank, the log empty and no other bank
 offering a tag, an expired tag is logged no later than 272 cycles after its
 age first exceeds the limit. A tag granted in cycle h is therefore logged
@@ -614,7 +617,9 @@ releases, ``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``apb_irq`` are
 their inputs, so each can still hold its old value in the ``pclk`` cycle in
 which ``presetn`` falls. Every register returns to its reset value and
 ``STATUS.cmd_busy`` clears. A command written before ``presetn`` fell and
-still busy is either executed once or dropped, and which one is free.
+still busy is either executed once or dropped, and which one is free. A
+command written after the release waits until such a command has left the
+core and then runs once, and ``cmd_busy`` stays 1 until it has run.
 
 The core keeps running on its current configuration, and traffic is not
 disturbed. The core half of the configuration handshake waits until the
@@ -830,6 +835,19 @@ sections above, each marked with the revision's name: sections 3.1, 5.2,
 5.3, 7, 11 and 12. ``ID.revision`` reads 0x02 (section 6). The later
 revisions have sections of their own, and Korhogo-MCA specification,
 section 11, gives the design of all three.
+
+The first revision breaks two rules above, and ``mca_eco1`` and every later
+revision keep them:
+
+* Section 10.2. A command written after an APB reset alone is lost while
+  a command written before it is still in the core: the older command's
+  acknowledge is taken for the newer one, which never runs while
+  ``cmd_busy`` falls.
+* Section 8. A tag offered while the log is full stays offered until its
+  bank's next visit, so a log clear can log it after it has been completed,
+  retired or released, with the txn_id of its earlier use. A tag completed
+  by one of the two operations ahead of its visit in the bank can be logged
+  the same way.
 
 14 Revision mca_eco2
 ====================

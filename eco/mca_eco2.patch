@@ -1,8 +1,8 @@
 diff --git a/rtl/mca.sv b/rtl/mca.sv
-index ecacfd2..885b835 100644
+index ef5d5d0..2440c6b 100644
 --- a/rtl/mca.sv
 +++ b/rtl/mca.sv
-@@ -105,6 +105,7 @@ module mca
+@@ -104,6 +104,7 @@ module mca
    logic                                       timeout_enable;
    logic      [6:0]                            timeout_limit;
    logic      [3:0]                            tick_shift;
@@ -10,7 +10,7 @@ index ecacfd2..885b835 100644
  
    logic                                       command_valid;
    command_t                                   command;
-@@ -157,6 +158,7 @@ module mca
+@@ -156,6 +157,7 @@ module mca
      .command_valid      (command_valid),
      .command            (command),
      .command_taken      (command_taken),
@@ -18,7 +18,7 @@ index ecacfd2..885b835 100644
      .tick_shift         (tick_shift),
      .now                (now),
      .free_count         (free_count)
-@@ -251,6 +253,7 @@ module mca
+@@ -249,6 +251,7 @@ module mca
      .timeout_enable     (timeout_enable),
      .timeout_limit      (timeout_limit),
      .tick_shift         (tick_shift),
@@ -77,7 +77,7 @@ index 75265b6..ec47ad7 100644
      end
    end
 diff --git a/rtl/mca_regs.sv b/rtl/mca_regs.sv
-index 6c69952..5058053 100644
+index 789e268..b1a8d10 100644
 --- a/rtl/mca_regs.sv
 +++ b/rtl/mca_regs.sv
 @@ -27,6 +27,7 @@ module mca_regs
@@ -88,7 +88,7 @@ index 6c69952..5058053 100644
  
    // Commands
    output logic                            command_valid,
-@@ -74,6 +75,7 @@ module mca_regs
+@@ -73,6 +74,7 @@ module mca_regs
    logic                              config_enable;
    logic [6:0]                        config_limit;
    logic [3:0]                        config_shift;
@@ -96,7 +96,7 @@ index 6c69952..5058053 100644
    logic                              command_request;
    logic [31:0]                       command_word;
    logic                              snapshot_request;
-@@ -110,6 +112,7 @@ module mca_regs
+@@ -109,6 +111,7 @@ module mca_regs
      .config_enable         (config_enable),
      .config_limit          (config_limit),
      .config_shift          (config_shift),
@@ -104,7 +104,7 @@ index 6c69952..5058053 100644
      .command_request       (command_request),
      .command_word          (command_word),
      .snapshot_request      (snapshot_request),
-@@ -138,6 +141,7 @@ module mca_regs
+@@ -137,6 +140,7 @@ module mca_regs
      .config_enable         (config_enable),
      .config_limit          (config_limit),
      .config_shift          (config_shift),
@@ -112,7 +112,7 @@ index 6c69952..5058053 100644
      .command_request       (command_request),
      .command_word          (command_word),
      .snapshot_request      (snapshot_request),
-@@ -152,6 +156,7 @@ module mca_regs
+@@ -151,6 +155,7 @@ module mca_regs
      .timeout_enable        (timeout_enable),
      .timeout_limit         (timeout_limit),
      .tick_shift            (tick_shift),
@@ -218,7 +218,7 @@ index 75be815..b3e5ed8 100644
    end
  
 diff --git a/rtl/mca_regs_core.sv b/rtl/mca_regs_core.sv
-index 3b70407..6155aba 100644
+index 36d0bd0..983c63e 100644
 --- a/rtl/mca_regs_core.sv
 +++ b/rtl/mca_regs_core.sv
 @@ -17,6 +17,7 @@ module mca_regs_core
@@ -237,7 +237,7 @@ index 3b70407..6155aba 100644
    output logic                            command_valid,
    output command_t                        command,
    input  logic                            command_taken,
-@@ -114,19 +116,21 @@ module mca_regs_core
+@@ -113,19 +115,21 @@ module mca_regs_core
  
    always_ff @(posedge clk) begin
      if (core_reset) begin
@@ -271,7 +271,7 @@ index 3b70407..6155aba 100644
    end
  
 diff --git a/tb/mca_apb_agent.sv b/tb/mca_apb_agent.sv
-index 97bc47c..a26ca1d 100644
+index 40852e8..3989e5f 100644
 --- a/tb/mca_apb_agent.sv
 +++ b/tb/mca_apb_agent.sv
 @@ -31,6 +31,7 @@ module mca_apb_agent
@@ -282,10 +282,13 @@ index 97bc47c..a26ca1d 100644
    logic        irq_seen    = 1'b0;
    longint      accesses    = 0;
    longint      last_done   = -1;
-@@ -102,6 +103,10 @@ module mca_apb_agent
+@@ -101,8 +102,12 @@ module mca_apb_agent
+       timeout_reg = {wdata[31], 16'h0, (wdata[14:8] == 7'd0) ? 7'd1 : wdata[14:8], 4'h0, wdata[3:0]};
        model.configure_shift(int'(wdata[3:0]), cycle, cycle + 18 * clk_per_pclk);
      end
-     if (write && !slverr && addr[11:2] == REG_IRQ_ENABLE[11:2]) irq_enable = wdata[0];
+-    if (write && !slverr && addr[11:2] == REG_IRQ_ENABLE[11:2]) irq_enable = wdata[0];
+     if (write && !slverr && addr[11:2] == REG_CMD[11:2]) model.note_command_word(wdata);
++    if (write && !slverr && addr[11:2] == REG_IRQ_ENABLE[11:2]) irq_enable = wdata[0];
 +    if (write && !slverr && addr[11:2] == REG_RESERVE[11:2]) begin
 +      reserve_reg = wdata[3:0];
 +      model.configure_reserve(int'(wdata[3:0]), cycle + 16 * clk_per_pclk + 2);
@@ -293,7 +296,7 @@ index 97bc47c..a26ca1d 100644
      busy = 1'b0;
    endtask
  
-@@ -138,6 +143,7 @@ module mca_apb_agent
+@@ -139,6 +144,7 @@ module mca_apb_agent
    function automatic void apb_reset_seen();
      timeout_reg = TIMEOUT_DEFAULT;
      irq_enable  = 1'b1;
@@ -302,7 +305,7 @@ index 97bc47c..a26ca1d 100644
  
    // ==========================================================================
 diff --git a/tb/mca_ref_pkg.sv b/tb/mca_ref_pkg.sv
-index 23636ad..015f3d2 100644
+index bb0c881..acccf8f 100644
 --- a/tb/mca_ref_pkg.sv
 +++ b/tb/mca_ref_pkg.sv
 @@ -19,7 +19,7 @@ package mca_ref_pkg;
@@ -326,7 +329,7 @@ index 23636ad..015f3d2 100644
  
    typedef enum logic [1:0] {
      TAG_FREE,
-@@ -230,6 +232,16 @@ package mca_ref_pkg;
+@@ -239,6 +241,16 @@ package mca_ref_pkg;
      int          shift_next;
      longint      late_switch;
  
@@ -343,7 +346,7 @@ index 23636ad..015f3d2 100644
      // statistics
      longint      grants;
      longint      responses;
-@@ -245,6 +257,10 @@ package mca_ref_pkg;
+@@ -254,6 +266,10 @@ package mca_ref_pkg;
        shift_late  = SHIFT_DEFAULT;
        shift_next  = SHIFT_DEFAULT;
        late_switch = -1;
@@ -354,7 +357,7 @@ index 23636ad..015f3d2 100644
        reset_core(0);
      endfunction
  
-@@ -288,6 +304,9 @@ package mca_ref_pkg;
+@@ -305,6 +321,9 @@ package mca_ref_pkg;
        ticking   = 1'b0;
        now_early = 0;
        now_late  = 0;
@@ -364,7 +367,7 @@ index 23636ad..015f3d2 100644
      endfunction
  
      function void set_banks(int banks);
-@@ -331,6 +350,79 @@ package mca_ref_pkg;
+@@ -349,6 +368,79 @@ package mca_ref_pkg;
          now_late++;
      endfunction
  
@@ -509,10 +512,10 @@ index d60b260..cf26058 100644
                     replace_percent != 0 && rng.chance(replace_percent)) begin
          current = make_request();
 diff --git a/tb/mca_tb.sv b/tb/mca_tb.sv
-index b36afad..2d8a40d 100644
+index 64ba754..e955e0f 100644
 --- a/tb/mca_tb.sv
 +++ b/tb/mca_tb.sv
-@@ -194,6 +194,7 @@ module mca_tb;
+@@ -199,6 +199,7 @@ module mca_tb;
        model.reset_core(cycle);
        model.core_released(core_reset_until, int'(u_apb.timeout_reg[3:0]),
                            core_reset_until + 2 + 34 * clk_per_pclk);
@@ -520,7 +523,7 @@ index b36afad..2d8a40d 100644
      end
  
      if (cycle >= core_reset_from + 1) begin
-@@ -238,8 +239,10 @@ module mca_tb;
+@@ -243,8 +244,10 @@ module mca_tb;
    always @(posedge pclk) begin
      presetn <= !(pcycle + 1 >= apb_reset_from && pcycle + 1 < apb_reset_until);
      if (pcycle + 1 == apb_reset_from && apb_reset_from != 0) u_apb.apb_reset_seen();
@@ -532,7 +535,7 @@ index b36afad..2d8a40d 100644
    end
  
    // ==========================================================================
-@@ -432,6 +435,21 @@ module mca_tb;
+@@ -437,6 +440,21 @@ module mca_tb;
      wait_not_busy("log clear");
    endtask
  
@@ -554,7 +557,7 @@ index b36afad..2d8a40d 100644
    task automatic print_figure(string name, real value);
      $display("FIGURE %s %0.3f", name, value);
    endtask
-@@ -1064,7 +1082,7 @@ module mca_tb;
+@@ -1367,7 +1385,7 @@ module mca_tb;
      u_apb.expect_read(REG_CMD, 32'h0, "CMD read");
      u_apb.expect_read(REG_STATUS, 32'h1, "STATUS when idle");
      for (int i = 0; i < 5; i++) begin
@@ -563,7 +566,7 @@ index b36afad..2d8a40d 100644
        u_apb.expect_error(1'b0, unmapped[i], 32'h0, "unmapped read");
        u_apb.expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF, "unmapped write");
      end
-@@ -1325,7 +1343,20 @@ module mca_tb;
+@@ -1893,7 +1911,20 @@ module mca_tb;
      u_ack.auto_ack    = 1'b0;
      u_req.mask_kind   = u_req.MASK_SINGLE;
      u_req.live_cap    = total;
@@ -584,7 +587,7 @@ index b36afad..2d8a40d 100644
      while (model.live_tags != total && cycle < 20000) @(posedge clk);
      wait_cycles(100);
      u_req.generate_on = 1'b0;
-@@ -1345,7 +1376,7 @@ module mca_tb;
+@@ -1913,7 +1944,7 @@ module mca_tb;
      wait_cycles(50);
      check_free_tags("twelve tags free in one bank");
  
@@ -593,7 +596,7 @@ index b36afad..2d8a40d 100644
      count_before = u_req.handshakes;
      seen_count   = count_before;
      previous     = -1;
-@@ -1373,6 +1404,9 @@ module mca_tb;
+@@ -1941,6 +1972,9 @@ module mca_tb;
        for (int d = 0; d < DESTS; d++)
          if (model.state[tag] != TAG_FREE && model.pending[tag][d]) u_ack.push_ack(tag, d, ACK_OK, 0);
      finish_checks("one_bank");
@@ -603,7 +606,7 @@ index b36afad..2d8a40d 100644
      $display("FIGURE cycles %0d", cycle);
    endtask
  
-@@ -1419,6 +1453,9 @@ module mca_tb;
+@@ -1987,6 +2021,9 @@ module mca_tb;
      model.exact_order = 1'b1;
      u_rsp.set_ready(100);
  
@@ -613,7 +616,7 @@ index b36afad..2d8a40d 100644
      // one free tag in the whole block
      fill_all_tags();
      tag = (model.num_banks / 2) * TAGS_PER_BANK + 17;
-@@ -1817,6 +1854,9 @@ module mca_tb;
+@@ -2385,6 +2422,9 @@ module mca_tb;
      // counters off zero and a logged tag through a long core reset
      long_core_reset();
  
@@ -623,7 +626,7 @@ index b36afad..2d8a40d 100644
      // every tag in use, one more request waiting
      u_req.live_cap    = total + 1;
      u_req.generate_on = 1'b1;
-@@ -1873,6 +1913,303 @@ module mca_tb;
+@@ -2441,6 +2481,303 @@ module mca_tb;
      $display("FIGURE cycles %0d", cycle);
    endtask
  
@@ -927,7 +930,7 @@ index b36afad..2d8a40d 100644
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -1891,6 +2228,7 @@ module mca_tb;
+@@ -2459,6 +2796,7 @@ module mca_tb;
        "random":            begin watchdog = 80000;  test_random();            end
        "models":            begin watchdog = 40000;  test_models();            end
        "fill":              begin watchdog = 100000;  test_fill();              end
