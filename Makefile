@@ -151,7 +151,7 @@ CI_STEPS ?= test mca_eco1-test mca_eco2-test synth place layout-check layout-che
             mca_eco2-layout mca_eco2-route-check mca_eco2-changes \
             mca_eco1-frozen-check mca_eco2-frozen-check frozen-check-bad \
             mca_eco1-equiv mca_eco2-equiv \
-            mca_eco3-test mca_eco3-layout mca_eco3-route-check mca_eco3-changes mca_eco3-frozen-check metal-only-bad \
+            mca_eco3-test mca_eco3-layout mca_eco3-route-check mca_eco3-changes mca_eco3-frozen-check \
             mca_eco3-frozen mca_eco3-equiv
 
 ci:

@@ -247,14 +247,9 @@ reset value, every port and register behaves as in ``mca_eco2`` apart from
 unchanged. In the earlier revisions both bits read 0 and ``IRQ_ENABLE[1]``
 ignores writes.
 
-``mca_eco3`` is a metal-only change: every cell of ``mca_eco2``'s layout,
-fillers and taps included, keeps its master, place, orientation and name,
-and the revision takes unused spare cells by new wires and vias on M2 to
-M7 and V1 to V6 (specification, section 11.3). Its base layers are those
-of ``mca_eco2``, so a chip that has taped out ``mca_eco2``'s base layers
-takes ``mca_eco3`` by its metal layers. The spare flip-flops that hold its
-registers were on their clock leaves and scan chains from the first
-floorplan, so its scan chains have the lengths of ``mca_eco2``'s.
+``mca_eco3`` is a base-layer change on ``mca_eco2``'s routed layout, like
+the other revisions (specification, section 11.3). Its three new
+flip-flops sit on existing clock leaves and scan chains.
 
 The revisions change no pin, clock, reset, port budget or power feed
 point. Each is an ECO on the routed layout before it, with the clock tree
@@ -270,8 +265,8 @@ and ``mca_eco3``, with the same files as section 6, and ``make
 REV-handoff-check`` holds them to the revision's netlist and layout.
 ``build/mca_eco3/handoff`` holds the views of ``mca_eco3``: its netlist,
 Liberty, SPEF and SDC are its own, and the sign-off command's frozen check
-found its base layers, clock tree, ports, pins and outline unchanged
-against ``mca_eco2``'s routed layout (run r19). A chip takes the views of one
+holds its clock tree, ports, pins, pin order, outline and the placement of
+``mca_eco2``'s cells against ``mca_eco2``'s routed layout. A chip takes the views of one
 revision only: the netlist, GDS, LEF, Liberty, SPEF and SDC of different
 folders do not mix. The Liberty models, SPEF and every figure on a path
 through an SRAM rest on the macros' typical-only views and are estimates,

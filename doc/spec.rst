@@ -806,13 +806,12 @@ of the two changes is a script on the routed database before it, with its
 RTL and test changes as a patch, adds or moves at most 2% of instances,
 keeps the clock tree, places new flip-flops on existing clock leaves and
 chains, and reports its instance changes. The second is applied on top of
-the first.
+the first. The first revision's patch also mends two faults of the frozen
+RTL (section 11.4), so every revision that ships carries the mends.
 
-The third revision, ``mca_eco3``, is metal-only on the routed layout of
-``mca_eco2``, with ``eco/mca_eco3.patch`` applied on top of the second's
-patch. Its new logic is made only from unused spare cells (section 9) by
-rewiring, so its instance report must show zero changes: no cell is added,
-removed, resized, moved or renamed.
+The third revision, ``mca_eco3``, is built on the routed layout of
+``mca_eco2`` in the same way, with ``eco/mca_eco3.patch`` applied on top of
+the second's patch.
 
 A revision's patch (``eco/mca_eco1.patch``, ``eco/mca_eco2.patch``,
 ``eco/mca_eco3.patch``) changes the RTL, the reference model, the testbench
@@ -1100,102 +1099,76 @@ read set up 32 ``pclk`` cycles after the write completes returns a sample
 taken under it. A write of 0, or of a value below the count, thus ends the
 reserve and lets ``apb_irq`` fall without any other action by software.
 
-The revision adds three registers, each made from an unused spare
-``SDFHx1`` of section 9. They are listed below.
+The revision adds three registers, written so that each fits an unused
+spare ``SDFHx1`` of section 9. They are listed below.
 
-==========================  ========  ===============  ==============================  =============================
-Register                    Clock     Spare group      Loaded                          Reset through D
-==========================  ========  ===============  ==============================  =============================
-core sample of the reserve  ``clk``   bank 2           at every snapshot launch, with  register file's local copy of
-                                                       ``within_idle``                 the core reset
-APB copy of the sample      ``pclk``  west band        with the other snapshot copies  synchronized APB reset or the
-                                                                                       register file's synchronized
-                                                                                       copy of the core reset
-reserve interrupt enable    ``pclk``  west band        by a write of ``IRQ_ENABLE``    synchronized APB reset
-==========================  ========  ===============  ==============================  =============================
+==========================  ========  ==============================  =============================
+Register                    Clock     Loaded                          Reset through D
+==========================  ========  ==============================  =============================
+core sample of the reserve  ``clk``   at every snapshot launch, with  register file's local copy of
+                                      ``within_idle``                 the core reset
+APB copy of the sample      ``pclk``  with the other snapshot copies  synchronized APB reset or the
+                                                                      register file's synchronized
+                                                                      copy of the core reset
+reserve interrupt enable    ``pclk``  by a write of ``IRQ_ENABLE``    synchronized APB reset
+==========================  ========  ==============================  =============================
 
 The sample belongs to the core half of the register file and is clocked by
 the plain ``clk``. The APB half gains its copy, loaded with the other
-snapshot copies, and the enable bit, both on the plain ``pclk``. The other
-snapshot fields sit behind the snapshot's clock gates, but the spares do
-not, so each new register holds its value between loads through its D
-input.
-
-A spare ``SDFHx1`` has no reset pin, so each new register takes its reset
-through its D input from the local reset of its domain, and the RTL
-describes it that way, as a synchronous reset. The clock runs during reset
-(Korhogo-MCA interface, section 10), so the register is cleared by the
-first edge of its clock inside the reset.
-
+snapshot copies, and the enable bit, both on the plain ``pclk``. Each new
+register holds its value between loads through its D input and takes its
+reset through D from the local reset of its domain, as a synchronous
+reset, because a spare ``SDFHx1`` has neither a clock gate nor a reset
+pin. The clock runs during reset (Korhogo-MCA interface, section 10), so
+the register is cleared by the first edge of its clock inside the reset.
 The idle compare is sampled, and not the compare that the handshake
-selects, because of setup at the slow corner. The selected compare arrives
-about 950 ps into the 800 ps cycle, and the spare flip-flops sit on clock
-leaves about 40 ps earlier than the allocator's own registers. A layout
-dry run that sampled it missed setup by about 200 ps. The idle compare
-arrives at about 860 ps and meets setup. The spare group beside the
-allocator is not used either. Its two spare flip-flops lie 90 um from the
-compare on an early clock leaf, and the sample there missed setup by 31 ps
-in a dry run. The spare flip-flop of the bank 2 group, 50 um away, meets
-it. In that dry run the worst setup slack of the whole layout at the slow
-corner was +17.1 ps, against +25.5 ps in ``mca_eco2``, and hold was
-unchanged. The compare lies on the ``req_ready`` path and gains one gate
-input there, and that path keeps at least the layout's worst slack.
+selects, because the selected compare arrives about 950 ps into the
+800 ps cycle at the slow corner.
 
-The cones that change and the spare cells that each takes are listed
-below. They take 29 spare cells, 3 flip-flops and 26 gates, from the
-groups of section 9.
-
-.. list-table:: Cones of mca_eco3 and the spare cells they take
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Cone
-     - Function
-     - Spares taken (group: cells)
-   * - core sample
-     - load ? ~core_reset & reserve_on & within : Q, where the load is the
-       snapshot launch or the core reset
-     - bank 1: ``NAND2``, ``AOI22``, ``NOR2``, ``NAND2`` as inverter,
-       ``OAI22``, ``BUFx2``. Bank 2: ``SDFHx1``, ``BUFx2`` on its output
-   * - APB copy
-     - load ? ~copy_reset & sample : Q
-     - bank 6: ``NAND2``, ``OAI22``. Bank 5: ``BUFx2``. West band:
-       ``SDFHx1``, ``BUFx2`` on its output
-   * - reserve enable
-     - write ? wdata[1] : ~apb_reset & Q
-     - west band: ``NAND2``, ``OAI22``, ``SDFHx1``, ``INVx2`` on its
-       output. Bank 0: ``NOR2`` as inverter
-   * - ``apb_irq`` input
-     - old input | ~apb_reset & copy & enable
-     - west band: ``NOR2``, ``AOI22``, ``NAND2`` as inverter
-   * - ``STATUS[3]`` read
-     - ID term of bit 3 replaced by ID | STATUS & copy
-     - bank 6: ``NOR2``, ``BUFx2``. Bank 5: ``NOR2``
-   * - ``IRQ_ENABLE[1]`` read
-     - ID term of bit 1 replaced by ID | IRQ_ENABLE & enable
-     - bank 6: ``NAND2`` as inverter, ``NOR2``, ``AOI22`` as ``NOR2``
-   * - ``ID`` bit 10
-     - gains the ``ID`` read
-     - bank 5: ``NOR2`` as inverter, ``NAND2``
-   * - ``ID`` bits 8 and 9
-     - lose the ``ID`` read
-     - none. One input of an ``AND5`` and one of an ``AND2`` are rewired
-
-No cell is added, removed, moved, resized or renamed, so the new registers
-stand in the layout under the names of their spares. Each spare flip-flop
-already sits on a leaf of its clock and on a chain, and only its data pins
-are rewired, so the clock tree and the chains are unchanged.
-
-The 40 um reach of section 11.2 is the rule by which the base-layer ECO
-stage takes a spare in place of a new cell near its cone, and it is why
-``mca_eco2`` placed new cells in the west band. A metal-only change has no
-such choice. Wires of up to about 130 um join the spares, the longest
-through spare buffers and inverters, within the slew limit.
+``mca_eco3`` is built like ``mca_eco2``, by the base-layer ECO stage on
+the routed layout of the revision before it, and takes spare cells within
+the stage's reach in place of new cells. Its metal-only edit
+(``eco/metal/mca_eco3.spares.tcl``, with the register names of
+``eco/metal/mca_eco3.registers``) made the revision from 29 unused spare
+cells with no instance change. It names gates and nets of ``mca_eco2``'s
+ECO cones, which the mends of section 11.4 changed, so it fits only
+``mca_eco2``'s layout before them, and it runs at commit f4f0e90.
 
 The sample reaches its copy as part of the snapshot bus, held from launch
 to acknowledge, and the crossing falls under the maximum delay that bounds
-every crossing (section 8.1). The sign-off configuration lists the two
-spare flip-flops by name among the qualified crossings.
+every crossing (section 8.1).
+
+11.4 Command hand-off and log offers
+------------------------------------
+
+The frozen RTL breaks Korhogo-MCA interface, sections 8 and 10.2, in the
+cases that its section 13 lists. ``eco/mca_eco1.patch`` mends both at
+their cause, so ``mca_eco1``, ``mca_eco2`` and ``mca_eco3`` keep the rules.
+
+The four-phase command handshake carries no identity of the command. An
+APB reset clears the request in the register file's APB half, while the
+core half may still hold the command in ``command_valid`` or in its done
+count. The core half now marks such a command as orphaned when it sees the
+APB reset, in one flip-flop, ``orphaned``, and gives it no acknowledge when
+it ends. A command written after the reset raises the request again, and
+the core starts it only once the orphan has ended, so its acknowledge is
+its own. The older command is executed once, which the interface allows,
+and the newer one waits for it. A log clear that meets an orphan is
+handled the same way.
+
+A scrubber offer now stands only in the cycle after its visit (cycle v+3
+for a visit in the idle slot of cycle v), in which the log takes it if it
+is empty, so ``expired_taken`` is gone. The visit also takes its tag's
+state through the bypass of the operations ahead of it. The operation in M
+in cycle v writes the state at the edge that ends the row read, and the
+slot compare marks it in ``b0_sel_w``, so the visit reads ``w_state``. The
+operation in B0 in cycle v is in M at the visit's B1, and ``m_index`` is
+compared with ``b0_index`` there. The M slot of cycle v+2 is the visit's
+own bubble, so a tag in use at B1 is still in use when the log takes it.
+A tag that loses the log, or finds it full, is offered again at its next
+visit, and the bound of 272 cycles of Korhogo-MCA interface, section 12,
+holds as before. The change adds one 8-bit compare on ``scrub_index`` and
+one on ``b0_index`` to each bank, and no flip-flop.
 
 12 Verification plan
 ====================

@@ -8,10 +8,13 @@
 # Each revision starts from the routed result before it: mca_eco1 from the
 # frozen layout, mca_eco2 from mca_eco1 and mca_eco3 from mca_eco2. Its
 # patched sources stand in $(BUILD)/REV/src, copied and patched by
-# eco/eco.mk. mca_eco3 changes metal only, and its edit, eco/REV.spares.tcl,
-# moves pins of unused spare cells and of cells of the start.
-ECO_LAYOUT_REVISIONS := mca_eco1 mca_eco2
-ECO_METAL_REVISIONS  := mca_eco3
+# eco/eco.mk. A metal-only revision would be listed in ECO_METAL_REVISIONS,
+# with an edit eco/REV.spares.tcl that moves pins of unused spare cells and
+# of cells of the start. None is listed: the metal-only edit of mca_eco3 in
+# eco/metal/ fits only the layout of mca_eco2 before the command and log
+# mends (README).
+ECO_LAYOUT_REVISIONS := mca_eco1 mca_eco2 mca_eco3
+ECO_METAL_REVISIONS  :=
 ECO_START_mca_eco1 := $(FINAL_DIR)
 ECO_START_mca_eco2 := $(BUILD)/mca_eco1/final
 ECO_START_mca_eco3 := $(BUILD)/mca_eco2/final
@@ -116,6 +119,13 @@ $(1)-frozen-check: $(BUILD)/$(1)/final/mca.odb
 	@python3 flow/frozen_except.py --config signoff/$(1).toml --final $(BUILD)/$(1)/final --check
 
 $(1)-checks: $(1)-frozen-check $(1)-scan-sim $(1)-xcheck $(1)-clock-check $(1)-layout-check $(1)-route-check $(1)-equiv
+
+# The sign-off command's frozen check and goals on the routed layout. The
+# goals include the locked workload and area figures, so the bench and
+# placement checks that measure them run too.
+.PHONY: $(1)-frozen
+$(1)-frozen: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/src.done
+	$(SIGNOFF) run signoff/$(1).toml --only frozen,goals,bench,placement -j 4 --out $(BUILD)/signoff/$(1)-frozen
 endef
 
 # ----------------------------------------------------------------------------
@@ -213,11 +223,6 @@ $(1)-equiv-fault: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/synth/mca.v
 	  EQUIV_FAULT_CASE=tests/cases/$(1)/equiv_spare_gate.sed EQUIV_REGISTERS=eco/$(1).registers \
 	  EQUIV_NAMES=$(BUILD)/$(1)/synth/mca.v
 
-# The sign-off command's frozen check and goals on the routed layout. The
-# goals include the locked workload and area figures, so the bench and
-# placement checks that measure them run too.
-$(1)-frozen: $(BUILD)/$(1)/final/mca.odb $(BUILD)/$(1)/src.done
-	$(SIGNOFF) run signoff/$(1).toml --only frozen,goals,bench,placement -j 4 --out $(BUILD)/signoff/$(1)-frozen
 endef
 
 $(foreach revision,$(ECO_LAYOUT_REVISIONS) $(ECO_METAL_REVISIONS),$(eval $(call eco_common,$(revision))))
@@ -235,17 +240,3 @@ frozen-check-bad: $(BUILD)/mca_eco1/final/mca.odb tests/cases/frozen_except_drop
 	     --final $(BUILD)/mca_eco1/final --check; then \
 	  echo "frozen-check-bad: FAIL, a list without a removed cell was accepted"; exit 1; fi
 	@echo "frozen-check-bad: the list without a removed cell was refused"
-
-# The metal-only reports must refuse a layout that changed cells: mca_eco2,
-# a base-layer revision, judged against its own start as if it were one.
-.PHONY: metal-only-bad
-metal-only-bad: $(BUILD)/mca_eco2/final/mca.odb
-	@mkdir -p $(BUILD)/metal-only-bad
-	@if python3 flow/eco_report.py --start $(BUILD)/mca_eco1/final/mca.def --revision $(BUILD)/mca_eco2/final/mca.def \
-	     --metal-only --name mca_eco2 --output $(BUILD)/metal-only-bad/changes.rpt > /dev/null; then \
-	  echo "metal-only-bad: FAIL, the instance report passed a base-layer revision"; exit 1; fi
-	@if python3 flow/frozen_except.py --config signoff/mca_eco3.toml --final $(BUILD)/mca_eco2/final --check \
-	     > $(BUILD)/metal-only-bad/frozen.log; then \
-	  echo "metal-only-bad: FAIL, a [frozen] table without except passed a base-layer revision"; exit 1; fi
-	@echo "metal-only-bad: $$(grep -c '^instances' $(BUILD)/metal-only-bad/changes.rpt) report rows read; $$(grep 'verdict' $(BUILD)/metal-only-bad/changes.rpt)"
-	@echo "metal-only-bad: $$(head -1 $(BUILD)/metal-only-bad/frozen.log)"

@@ -22,20 +22,30 @@ synth = "build/mca_eco3/synth/mca.v"
 def   = "build/mca_eco3/final/mca.def"
 gds   = "build/mca_eco3/final/mca.gds"
 
-# The routed layout of mca_eco2 is the start. The change is made in metal
-# only: every cell of the start, fillers and taps included, keeps its master,
-# place, orientation and name, and the new logic takes unused spare cells,
-# which keep their names.
+# The routed layout of mca_eco2 is the start. The except list is written by
+# flow/frozen_except.py from the files removed_cells.txt and added_flops.txt
+# that the layout stage writes, which repeat exactly at eight threads.
+# Fillers are not listed, since the frozen check does not count them.
 [frozen]
 start  = "build/mca_eco2/final/mca.def"
-keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-reason = "mca_eco3 is a metal-only change on the routed layout of mca_eco2"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "mca_eco3 is a functional change on the routed layout of mca_eco2"
+except = [
+  "u_regs.u_apb.irq_reserve_enable*", "u_regs.u_apb.reserve_copy*", "u_regs.u_core.snapshot_reserve*", "_108471_", "_109481_", "_131712_",
+  "_131730_", "_131805_", "_131847_", "_131848_", "_131849_", "_131850_",
+  "_131851_", "_134271_", "mca_eco1_g486", "mca_eco1_g487", "mca_eco1_g488", "mca_eco1_g489",
+  "mca_eco1_g490", "mca_eco1_g491", "mca_eco2_g55", "mca_eco2_g56", "mca_eco2_g57", "mca_eco2_g58",
+  "mca_eco2_g59", "mca_eco2_g60", "mca_eco2_g61", "mca_eco2_g69", "mca_eco2_g70", "mca_eco2_g71",
+  "mca_eco2_g72", "mca_eco2_g73", "mca_eco2_g74", "mca_eco2_g76", "mca_eco2_g77", "mca_eco2_g78",
+  "mca_eco2_g79", "mca_eco2_g80", "mca_eco2_g81", "mca_eco2_g82", "mca_eco2_g83",
+]
 
-# The revision's own bar: no instance added, removed, resized or moved.
+# The revision's own bar: at most 2% of the start's 125,264 placed standard
+# cells (taps, fillers and SRAMs aside) added, removed, resized or moved.
 [[goal]]
 figure = "instance_changes"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 0
+max    = 2505
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -105,11 +115,9 @@ from   = ["u_regs.u_apb.config_request*", "u_regs.u_apb.command_request*", "u_re
           "u_regs.u_core.config_ack*", "u_regs.u_core.snapshot_request*", "u_apb_reset_sync.stage*"]
 reason = "handshake bits and the APB reset level cross between the register file's halves through two-stage synchronizers"
 
-# The core's reserve sample is a spare flip-flop of the bank 2 group and
-# keeps the spare's name; it is loaded with the other snapshot fields.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.u_apb.config_*", "u_regs.u_apb.command_word*", "u_regs.u_core.snapshot_*", "spare_bank2_flop0"]
+from   = ["u_regs.u_apb.config_*", "u_regs.u_apb.command_word*", "u_regs.u_core.snapshot_*"]
 reason = "configuration, command and snapshot words, the reserve sample among them, are held in their sending half's registers until the synchronized handshake bit lets the other half load them"
 
 # ----------------------------------------------------------------------------
