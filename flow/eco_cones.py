@@ -1096,9 +1096,13 @@ def main():
         old = start.insts[inst][1].get(pin) if inst in start.insts else (start.find(pin) if inst == "<port>" else None)
         if old in start.drivers:
             work.append(start.drivers[old][0])
+    # A removed register's scan input goes on to the next cell of its chain,
+    # and its clock leaf stays, so neither net loses a load.
     for name in removed_holders:
         removed.add(name)
         for pin in start.input_pins(name):
+            if pin in ("SI", "CLK"):
+                continue
             net = start.insts[name][1][pin]
             load_count[net] -= 1
             if net in start.drivers:

@@ -159,17 +159,19 @@ proc eco_remove_gate {name} {
   odb::dbInst_destroy $inst
 }
 
-# A removed scan flop leaves its chain closed behind it.
+# A removed scan flop leaves its chain closed behind it. Removals come
+# after every rewire, so the loads left on its output are the chain's: the
+# next scan input, a scan-out buffer, or a hold buffer on the way to one.
 proc eco_remove_flop {name} {
   set inst [eco_inst $name]
   set scan_in [[$inst findITerm SI] getNet]
   set output [[$inst findITerm QN] getNet]
   if {$output ne "NULL" && $scan_in ne "NULL"} {
     foreach iterm [$output getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || ([string match scan_out_buffer* [[$iterm getInst] getName]] && $pin eq "A")} {
+      if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
         $iterm disconnect
         $iterm connect $scan_in
+        touch $scan_in
       }
     }
   }

@@ -35,78 +35,76 @@ reason = "mca_eco1 is a functional change on the frozen routed layout"
 except = [
   "*.b0_retry*", "*.u_scrub.expired_valid*", "u_regs.u_core.orphaned*", "_108303_", "_108304_", "_108305_",
   "_110767_", "_110768_", "_110769_", "_115959_", "_115960_", "_115961_",
-  "_115962_", "_115963_", "_115964_", "_117805_", "_117806_", "_117807_",
-  "_123248_", "_131582_", "_131588_", "_131589_", "_131735_", "_131736_",
-  "_131737_", "_131738_", "_131838_", "_131839_", "_131840_", "_131842_",
-  "_131843_", "_131844_", "_131845_", "_131846_", "_134189_", "_134190_",
-  "_134191_", "_134192_", "_134193_", "_134194_", "_134195_", "_134238_",
-  "_134239_", "_134240_", "_134241_", "_141171_", "_141172_", "_141173_",
-  "_141174_", "_141175_", "_141176_", "_141177_", "_141178_", "_141179_",
-  "_141180_", "_141181_", "_141259_", "_141260_", "_141264_", "_141265_",
-  "_141266_", "_141267_", "_141268_", "_141273_", "_141274_", "_141276_",
-  "_141278_", "_141279_", "_141280_", "_144369_", "_144808_", "_144809_",
-  "_144810_", "_144811_", "_144812_", "_144813_", "_144814_", "_144815_",
-  "_144816_", "_144817_", "_144818_", "_144819_", "_144846_", "_144847_",
-  "_144848_", "_144849_", "_144850_", "_144851_", "_148892_", "_148894_",
-  "_148895_", "_148896_", "_152082_", "_152083_", "_152084_", "_152090_",
-  "_157763_", "_157764_", "_157866_", "_160914_", "_160915_", "_160919_",
-  "_160920_", "_160921_", "_160923_", "_160973_", "_160974_", "_160975_",
-  "_160976_", "_160977_", "_160978_", "_160979_", "_160980_", "_160981_",
-  "_160982_", "_160983_", "_160984_", "_160985_", "_160986_", "_160987_",
-  "_160988_", "_160989_", "_160990_", "_160992_", "_160993_", "_160994_",
-  "_160995_", "_160996_", "_160997_", "_160998_", "_160999_", "_161814_",
-  "_161815_", "_161816_", "_161817_", "_161818_", "_161819_", "_161820_",
-  "_161821_", "_161852_", "_161853_", "_161854_", "_161855_", "_167331_",
-  "_167354_", "_169894_", "_169895_", "_169896_", "_169897_", "_169898_",
-  "_169899_", "_169900_", "_169901_", "_169902_", "_169903_", "_169904_",
-  "_169905_", "_169906_", "_169907_", "_169908_", "_169909_", "_169910_",
-  "_169911_", "_169912_", "_169999_", "_170004_", "_170006_", "_170014_",
-  "_170063_", "_170064_", "_170065_", "_170066_", "_170067_", "_170068_",
-  "_170069_", "_170070_", "_170071_", "_170072_", "_170073_", "_170074_",
-  "_170075_", "_170076_", "_170077_", "_170078_", "_170079_", "_170080_",
-  "_170081_", "_170082_", "_170083_", "_170084_", "_170085_", "_170086_",
-  "_170087_", "_170088_", "_170089_", "_170090_", "_170091_", "_170092_",
-  "_170093_", "_170094_", "_170095_", "_170096_", "_170097_", "_170098_",
-  "_170099_", "_170100_", "_170101_", "_170102_", "_170103_", "_170104_",
-  "_170105_", "_170106_", "_170107_", "_170108_", "_170109_", "_170110_",
-  "_170111_", "_170112_", "_170113_", "_170114_", "_170115_", "_170116_",
-  "_170117_", "_170118_", "_170119_", "_170120_", "_170121_", "_170122_",
-  "_170123_", "_170124_", "_170125_", "_170126_", "_170127_", "_170128_",
-  "_170129_", "_170130_", "_170131_", "_170132_", "_170133_", "_170134_",
-  "_170135_", "_170136_", "_170137_", "_170138_", "_170290_", "_170291_",
-  "_170292_", "_170293_", "_170294_", "_170297_", "_170298_", "_170368_",
-  "_171800_", "_171801_", "_171802_", "_172048_", "_172456_", "_172457_",
-  "_172458_", "_172459_", "_172460_", "_172461_", "_172462_", "_172463_",
-  "_172464_", "_172465_", "_172466_", "_172467_", "_172468_", "_172469_",
-  "_172470_", "_172471_", "_172472_", "_172473_", "_172474_", "_172475_",
-  "_172476_", "_172477_", "_172478_", "_172479_", "_172480_", "_172481_",
-  "_172482_", "_172483_", "_172484_", "_172485_", "_172486_", "_172487_",
-  "_172488_", "_172489_", "_172490_", "_172491_", "_172492_", "_172493_",
-  "_172494_", "_172495_", "_172496_", "_172497_", "_172498_", "_172499_",
-  "_172500_", "_172501_", "_172502_", "_172503_", "_172504_", "_172505_",
-  "_172506_", "_172507_", "_172508_", "_172747_", "_172748_", "_172749_",
-  "_172750_", "_172751_", "_172752_", "_172753_", "_172778_", "_172779_",
-  "_174343_", "_174447_", "_174819_", "_174820_", "_174824_", "_175441_",
-  "_175444_", "_175479_", "_175480_", "_175481_", "_175482_", "_175661_",
-  "_175662_", "_175663_", "_175664_", "_175665_", "_175666_", "_175667_",
-  "_175668_", "_175672_", "_175823_", "_175824_", "_176016_", "_176017_",
-  "_176025_", "_176884_", "_176892_", "_177200_", "_177202_", "_177209_",
-  "_177210_", "_177211_", "_177212_", "_177324_", "_177325_", "_177326_",
-  "_177328_", "_177329_", "_177330_", "_177331_", "_177332_", "_177333_",
-  "_177334_", "_177335_", "_177336_", "_177410_", "_179295_", "_179296_",
-  "_179297_", "_179298_", "_179299_", "_179361_", "_179362_", "_179363_",
-  "_179364_", "_179365_", "_179368_", "_180133_", "_180152_", "_180153_",
-  "_180286_", "_180787_", "_180788_", "_180789_", "_180790_", "_180826_",
-  "_180827_", "_180828_", "_180829_", "_181733_", "_181734_", "_181784_",
-  "_181785_", "_181796_", "_181797_", "gen_bank[0].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[0].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[1].u_bank.u_scrub.expired_valid$_DFFE_PP_",
-  "gen_bank[1].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[2].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[2].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[3].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[3].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[4].u_bank.u_scrub.expired_valid$_DFFE_PP_",
-  "gen_bank[4].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[5].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[5].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[6].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[6].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[7].u_bank.u_scrub.expired_valid$_DFFE_PP_",
-  "gen_bank[7].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[8].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[8].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[9].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[9].u_bank.u_scrub.visit_q$_DFF_P_", "hold16708",
-  "hold17407", "hold19225", "hold19265", "hold20368", "hold20786", "hold22279",
-  "hold22466", "hold22590", "hold23410", "rebuffer12482", "rebuffer12497", "rebuffer12501",
-  "rebuffer18402", "rebuffer18403", "rebuffer18414", "rebuffer2273", "rebuffer3495", "rebuffer4263",
-  "rebuffer4371", "rebuffer4497", "rebuffer4631", "rebuffer4632", "rebuffer4664", "rebuffer4843",
-  "rebuffer7620", "rebuffer7808", "rebuffer8168", "rebuffer8882", "rebuffer8934", "rebuffer9196",
+  "_115962_", "_115963_", "_117805_", "_117806_", "_117807_", "_123248_",
+  "_131582_", "_131588_", "_131589_", "_131735_", "_131736_", "_131737_",
+  "_131738_", "_131838_", "_131839_", "_131840_", "_131842_", "_131843_",
+  "_131844_", "_131845_", "_131846_", "_134189_", "_134190_", "_134191_",
+  "_134192_", "_134193_", "_134194_", "_134195_", "_134238_", "_134239_",
+  "_134240_", "_134241_", "_141171_", "_141172_", "_141173_", "_141174_",
+  "_141175_", "_141176_", "_141177_", "_141178_", "_141179_", "_141180_",
+  "_141181_", "_141259_", "_141260_", "_141264_", "_141265_", "_141266_",
+  "_141267_", "_141268_", "_141273_", "_141274_", "_141276_", "_141278_",
+  "_141279_", "_141280_", "_144369_", "_144808_", "_144809_", "_144810_",
+  "_144811_", "_144812_", "_144813_", "_144814_", "_144815_", "_144816_",
+  "_144817_", "_144818_", "_144819_", "_144846_", "_144847_", "_144848_",
+  "_144849_", "_144850_", "_144851_", "_148892_", "_148894_", "_148895_",
+  "_148896_", "_152082_", "_152083_", "_152084_", "_152090_", "_157763_",
+  "_157764_", "_157866_", "_160914_", "_160915_", "_160919_", "_160920_",
+  "_160921_", "_160923_", "_160973_", "_160974_", "_160975_", "_160976_",
+  "_160977_", "_160978_", "_160979_", "_160980_", "_160981_", "_160982_",
+  "_160983_", "_160984_", "_160985_", "_160986_", "_160987_", "_160988_",
+  "_160989_", "_160990_", "_160992_", "_160993_", "_160994_", "_160995_",
+  "_160996_", "_160997_", "_160998_", "_160999_", "_161814_", "_161815_",
+  "_161816_", "_161817_", "_161818_", "_161819_", "_161820_", "_161821_",
+  "_161852_", "_161853_", "_161854_", "_161855_", "_167331_", "_167354_",
+  "_169894_", "_169895_", "_169896_", "_169897_", "_169898_", "_169899_",
+  "_169900_", "_169901_", "_169902_", "_169903_", "_169904_", "_169905_",
+  "_169906_", "_169907_", "_169908_", "_169909_", "_169910_", "_169911_",
+  "_169912_", "_169999_", "_170004_", "_170006_", "_170014_", "_170063_",
+  "_170064_", "_170065_", "_170066_", "_170067_", "_170068_", "_170069_",
+  "_170070_", "_170071_", "_170072_", "_170073_", "_170074_", "_170075_",
+  "_170076_", "_170077_", "_170078_", "_170079_", "_170080_", "_170081_",
+  "_170082_", "_170083_", "_170084_", "_170085_", "_170086_", "_170087_",
+  "_170088_", "_170089_", "_170090_", "_170091_", "_170092_", "_170093_",
+  "_170094_", "_170095_", "_170096_", "_170097_", "_170098_", "_170099_",
+  "_170100_", "_170101_", "_170102_", "_170103_", "_170104_", "_170105_",
+  "_170106_", "_170107_", "_170108_", "_170109_", "_170110_", "_170111_",
+  "_170112_", "_170113_", "_170114_", "_170115_", "_170116_", "_170117_",
+  "_170118_", "_170119_", "_170120_", "_170121_", "_170122_", "_170123_",
+  "_170124_", "_170125_", "_170126_", "_170127_", "_170128_", "_170129_",
+  "_170130_", "_170131_", "_170132_", "_170133_", "_170134_", "_170135_",
+  "_170136_", "_170137_", "_170138_", "_170290_", "_170291_", "_170292_",
+  "_170293_", "_170294_", "_170297_", "_170298_", "_170368_", "_171800_",
+  "_171801_", "_171802_", "_172048_", "_172456_", "_172457_", "_172458_",
+  "_172459_", "_172460_", "_172461_", "_172462_", "_172463_", "_172464_",
+  "_172465_", "_172466_", "_172467_", "_172468_", "_172469_", "_172470_",
+  "_172471_", "_172472_", "_172473_", "_172474_", "_172475_", "_172476_",
+  "_172477_", "_172478_", "_172479_", "_172480_", "_172481_", "_172482_",
+  "_172483_", "_172484_", "_172485_", "_172486_", "_172487_", "_172488_",
+  "_172489_", "_172490_", "_172491_", "_172492_", "_172493_", "_172494_",
+  "_172495_", "_172496_", "_172497_", "_172498_", "_172499_", "_172500_",
+  "_172501_", "_172502_", "_172503_", "_172504_", "_172505_", "_172506_",
+  "_172507_", "_172508_", "_172747_", "_172748_", "_172749_", "_172750_",
+  "_172751_", "_172752_", "_172753_", "_172778_", "_172779_", "_174343_",
+  "_174447_", "_174819_", "_174820_", "_174824_", "_175441_", "_175444_",
+  "_175479_", "_175480_", "_175481_", "_175482_", "_175661_", "_175662_",
+  "_175663_", "_175664_", "_175665_", "_175666_", "_175667_", "_175668_",
+  "_175672_", "_175823_", "_175824_", "_176016_", "_176017_", "_176025_",
+  "_176884_", "_176892_", "_177200_", "_177202_", "_177209_", "_177210_",
+  "_177211_", "_177212_", "_177324_", "_177325_", "_177326_", "_177328_",
+  "_177329_", "_177330_", "_177331_", "_177332_", "_177333_", "_177334_",
+  "_177335_", "_177336_", "_177410_", "_179295_", "_179296_", "_179297_",
+  "_179298_", "_179299_", "_179361_", "_179362_", "_179363_", "_179364_",
+  "_179365_", "_179368_", "_180133_", "_180152_", "_180153_", "_180286_",
+  "_180787_", "_180788_", "_180789_", "_180790_", "_180826_", "_180827_",
+  "_180828_", "_180829_", "_181733_", "_181734_", "_181784_", "_181785_",
+  "_181796_", "_181797_", "gen_bank[0].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[0].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[1].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[1].u_bank.u_scrub.visit_q$_DFF_P_",
+  "gen_bank[2].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[2].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[3].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[3].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[4].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[4].u_bank.u_scrub.visit_q$_DFF_P_",
+  "gen_bank[5].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[5].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[6].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[6].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[7].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[7].u_bank.u_scrub.visit_q$_DFF_P_",
+  "gen_bank[8].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[8].u_bank.u_scrub.visit_q$_DFF_P_", "gen_bank[9].u_bank.u_scrub.expired_valid$_DFFE_PP_", "gen_bank[9].u_bank.u_scrub.visit_q$_DFF_P_", "rebuffer12482", "rebuffer12497",
+  "rebuffer12501", "rebuffer18402", "rebuffer18403", "rebuffer18414", "rebuffer2273", "rebuffer3495",
+  "rebuffer4263", "rebuffer4371", "rebuffer4497", "rebuffer4631", "rebuffer4632", "rebuffer4664",
+  "rebuffer4843", "rebuffer7620", "rebuffer7808", "rebuffer8882", "rebuffer8934", "rebuffer9196",
   "spare_bank0_flop1", "spare_bank1_flop0", "spare_bank1_flop1", "spare_bank2_flop0", "spare_bank3_flop0", "spare_bank4_flop0",
   "spare_bank5_flop1", "spare_bank6_flop0", "spare_bank6_flop1", "spare_bank7_flop0", "spare_bank7_flop1", "spare_bank8_flop0",
   "spare_bank9_flop0", "u_regs.u_core.expired_taken[0]$_DFF_P_", "u_regs.u_core.expired_taken[1]$_DFF_P_", "u_regs.u_core.expired_taken[2]$_DFF_P_", "u_regs.u_core.expired_taken[3]$_DFF_P_", "u_regs.u_core.expired_taken[4]$_DFF_P_",

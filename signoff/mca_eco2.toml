@@ -43,7 +43,7 @@ except = [
   "mca_eco1_inv34",
 ]
 
-# The revision's own bar: at most 2% of the start's 125,169 placed standard
+# The revision's own bar: at most 2% of the start's 125,178 placed standard
 # cells (taps, fillers and SRAMs aside) added, removed, resized or moved.
 [[goal]]
 figure = "instance_changes"

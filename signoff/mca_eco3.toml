@@ -40,7 +40,7 @@ except = [
   "mca_eco2_g79", "mca_eco2_g80", "mca_eco2_g81", "mca_eco2_g82", "mca_eco2_g83",
 ]
 
-# The revision's own bar: at most 2% of the start's 125,264 placed standard
+# The revision's own bar: at most 2% of the start's 125,273 placed standard
 # cells (taps, fillers and SRAMs aside) added, removed, resized or moved.
 [[goal]]
 figure = "instance_changes"
