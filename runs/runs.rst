@@ -41,6 +41,9 @@ r19  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28
 r19  mca_eco1 on r19 (clean)  eco route  +25.5  0       +14.9  0         0    n/a
 r19  mca_eco2 on r19 eco1     eco route  +25.5  0       +9.7   0         0    n/a
 r19  mca_eco3 on r19 eco2     metal      +17.1  0       +9.2   0         0    n/a
+r20  mca_eco1 on r19 (mends)  eco route  +15.8  0       +13.3  2         0    n/a
+r20  mca_eco2 on r20 eco1     eco route  +15.5  0       +12.1  2         0    n/a
+r20  mca_eco3 on r20 eco2     eco route  +15.4  0       +12.1  0         0    n/a
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -83,3 +86,6 @@ flow runs that mended what it found.
   the mutant run of the latency run's round-robin bound.
 * r19_signoff.rst: make signoff on a clean checkout, all four levels
   signed off and recorded, mca_eco3 for the first time.
+* r20_mends.rst: the command and log mends in every revision, mca_eco3
+  as a base-layer ECO, the ECO stage's scan-chain fix, and the sign-off
+  runs of the revisions.

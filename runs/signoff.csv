@@ -20,20 +20,20 @@ mca_eco1,bench_acks_per_bank_cycle,1.599
 mca_eco1,bench_cycles,7692
 mca_eco1,bench_last_ack_latency_cycles,8
 mca_eco1,bench_requests_per_cycle,1
-mca_eco1,cell_area_um2,18929.5
+mca_eco1,cell_area_um2,18964.2
 mca_eco1,core_area_um2,46904.2
 mca_eco1,die_area_um2,48832
-mca_eco1,excepted_endpoints,1024
+mca_eco1,excepted_endpoints,988
 mca_eco1,exceptions,9
-mca_eco1,hold_slack_ns,0.014283
-mca_eco1,instance_changes,964
+mca_eco1,hold_slack_ns,0.013273
+mca_eco1,instance_changes,2045
 mca_eco1,max_delays_ns,5.8
 mca_eco1,period_ns,0.8
-mca_eco1,power_mw,285.525
-mca_eco1,setup_slack_ns,0.026655
-mca_eco1,synth_cells,101531
-mca_eco1,timed_endpoints,104014
-mca_eco1,wire_length_um,994863
+mca_eco1,power_mw,285.734
+mca_eco1,setup_slack_ns,0.027355
+mca_eco1,synth_cells,101746
+mca_eco1,timed_endpoints,103932
+mca_eco1,wire_length_um,1.01081e+06
 mca_eco2,bench_acks_per_bank_cycle,1.599
 mca_eco2,bench_cycles,7692
 mca_eco2,bench_last_ack_latency_cycles,8
