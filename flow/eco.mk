@@ -118,6 +118,15 @@ $(1)-handoff-check: $(1)-handoff
 $(1)-frozen-check: $(BUILD)/$(1)/final/mca.odb
 	@python3 flow/frozen_except.py --config signoff/$(1).toml --final $(BUILD)/$(1)/final --check
 
+# The revision's routed layout colored by unit, as the frozen design's
+# picture; the ECO's own cells carry no unit in their names and are gray
+.PHONY: $(1)-units
+$(1)-units: $(BUILD)/$(1)/final/$(1)_units.png
+$(BUILD)/$(1)/final/$(1)_units.png: flow/unit_picture.py $(BUILD)/$(1)/final/mca.odb
+	@$$(PYTHON_EXE) flow/unit_picture.py --def $(BUILD)/$(1)/final/mca.def --lef $$(PICTURE_LEFS) \
+	  --png $$@ --name $(1) --run $$(PICTURE_RUN) > $(BUILD)/$(1)/final/unit_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final/unit_picture.log; exit 1; }
+
 $(1)-checks: $(1)-frozen-check $(1)-scan-sim $(1)-xcheck $(1)-clock-check $(1)-layout-check $(1)-route-check $(1)-equiv
 
 # The sign-off command's frozen check and goals on the routed layout. The

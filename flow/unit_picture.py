@@ -18,6 +18,7 @@ parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
 parser.add_argument("--lef", nargs="+", required=True, help="LEF files with cell and macro sizes")
 parser.add_argument("--png", required=True, help="picture to write")
 parser.add_argument("--run", required=True, help="run name for the title line")
+parser.add_argument("--name", default="", help="revision name for the title line, none for the frozen design")
 parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
 arguments = parser.parse_args()
 start = time.time()
@@ -437,7 +438,8 @@ def write(text, x, y):
 # ============================================================================
 # Title and legend
 # ============================================================================
-write(f"Korhogo-MCA routed layout by unit, run {arguments.run}", die_left, die_top + 24 * pixel)
+level = f" {arguments.name}" if arguments.name else ""
+write(f"Korhogo-MCA{level} routed layout by unit, run {arguments.run}", die_left, die_top + 24 * pixel)
 
 row = 19 * pixel
 swatch = 13 * pixel
