@@ -133,6 +133,8 @@ session stopped while ``mca_eco1``'s own checks ran, so those checks,
 and the whole runs of ``mca_eco2`` and ``mca_eco3``, have not reported;
 their rows in runs/signoff.csv are still those of run r19, before the
 mends.
+Run r21 (runs/r21_signoff.rst) ran all three revisions again from a
+clean checkout.
 
 A CI rehearsal on a clean clone of 6d6717d with an empty HOME, in a
 memory group of 18 GB beside the sign-off run, gave 39 passed, 0 failed,

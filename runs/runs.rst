@@ -44,6 +44,10 @@ r19  mca_eco3 on r19 eco2     metal      +17.1  0       +9.2   0         0    n/
 r20  mca_eco1 on r19 (mends)  eco route  +15.8  0       +13.3  2         0    n/a
 r20  mca_eco2 on r20 eco1     eco route  +15.5  0       +12.1  2         0    n/a
 r20  mca_eco3 on r20 eco2     eco route  +15.4  0       +12.1  0         0    n/a
+r21  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
+r21  mca_eco1 on r21 (clean)  eco route  +15.8  0       +13.3  0         0    n/a
+r21  mca_eco2 on r21 eco1     eco route  +15.5  0       +12.0  0         0    n/a
+r21  mca_eco3 on r21 eco2     eco route  +15.4  0       +12.0  0         0    n/a
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -89,3 +93,5 @@ flow runs that mended what it found.
 * r20_mends.rst: the command and log mends in every revision, mca_eco3
   as a base-layer ECO, the ECO stage's scan-chain fix, and the sign-off
   runs of the revisions.
+* r21_signoff.rst: make signoff on a clean checkout, the three revisions
+  with the mends signed off and recorded.

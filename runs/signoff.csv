@@ -38,35 +38,35 @@ mca_eco2,bench_acks_per_bank_cycle,1.599
 mca_eco2,bench_cycles,7692
 mca_eco2,bench_last_ack_latency_cycles,8
 mca_eco2,bench_requests_per_cycle,1
-mca_eco2,cell_area_um2,18942.1
+mca_eco2,cell_area_um2,18976.8
 mca_eco2,core_area_um2,46904.2
 mca_eco2,die_area_um2,48832
-mca_eco2,excepted_endpoints,1040
+mca_eco2,excepted_endpoints,1004
 mca_eco2,exceptions,9
-mca_eco2,hold_slack_ns,0.009052
-mca_eco2,instance_changes,173
+mca_eco2,hold_slack_ns,0.011929
+mca_eco2,instance_changes,175
 mca_eco2,max_delays_ns,5.8
 mca_eco2,period_ns,0.8
-mca_eco2,power_mw,285.547
-mca_eco2,setup_slack_ns,0.028527
-mca_eco2,synth_cells,101386
-mca_eco2,timed_endpoints,104062
-mca_eco2,wire_length_um,998250
+mca_eco2,power_mw,285.756
+mca_eco2,setup_slack_ns,0.028218
+mca_eco2,synth_cells,101790
+mca_eco2,timed_endpoints,103980
+mca_eco2,wire_length_um,1.01421e+06
 mca_eco3,bench_acks_per_bank_cycle,1.599
 mca_eco3,bench_cycles,7692
 mca_eco3,bench_last_ack_latency_cycles,8
 mca_eco3,bench_requests_per_cycle,1
-mca_eco3,cell_area_um2,18942.1
+mca_eco3,cell_area_um2,18979.9
 mca_eco3,core_area_um2,46904.2
 mca_eco3,die_area_um2,48832
-mca_eco3,excepted_endpoints,1044
+mca_eco3,excepted_endpoints,1008
 mca_eco3,exceptions,9
-mca_eco3,hold_slack_ns,0.008619
-mca_eco3,instance_changes,0
+mca_eco3,hold_slack_ns,0.011958
+mca_eco3,instance_changes,105
 mca_eco3,max_delays_ns,5.8
 mca_eco3,period_ns,0.8
-mca_eco3,power_mw,285.557
-mca_eco3,setup_slack_ns,0.028251
-mca_eco3,synth_cells,101556
-mca_eco3,timed_endpoints,104068
-mca_eco3,wire_length_um,999975
+mca_eco3,power_mw,285.761
+mca_eco3,setup_slack_ns,0.028401
+mca_eco3,synth_cells,101708
+mca_eco3,timed_endpoints,103992
+mca_eco3,wire_length_um,1.01486e+06
