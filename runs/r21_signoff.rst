@@ -190,9 +190,16 @@ neither Liberty nor the SDC limits fanout.
 5 What was not run
 ==================
 
-The frozen design's level was not run (section 1). No CI rehearsal ran
-beside this run; its sources equal those of run r20's rehearsal. No
-release run was made, so release 1.1 is not made (signoff/pending,
+The frozen design's level was not run (section 1). A CI rehearsal,
+``.ci/run`` on a clean clone of commit 0530410 (which commits this record
+and the picture target) with an empty HOME, ran from 01:23 to 01:55 UTC
+beside the release run below: 39 passed, 0 failed, in 32 minutes.
+
+Release 1.1 needs a release run of each level on its recorded figures.
+``signoff run signoff/mca_eco3.toml --release -j 4`` started at 01:25 UTC
+on this run's build, in a checkout of commit 0530410, with its own output
+folder. The release runs of ``mca``, ``mca_eco1`` and ``mca_eco2`` have
+not been run, so release 1.1 is not made (signoff/pending,
 ``mca_eco3_release``).
 
 6 Picture
