@@ -198,7 +198,7 @@ beside the release run below: 39 passed, 0 failed, in 32 minutes.
 Release 1.1 needs a release run of each level on its recorded figures.
 ``signoff run signoff/mca_eco3.toml --release -j 4`` started at 01:25 UTC
 on this run's build, in a checkout of commit 0530410, with its own output
-folder, and ended at 02:30 UTC in SIGNOFF PASS with 30 checks passed: the
+folder, and ended at 02:16 UTC in SIGNOFF PASS with 30 checks passed: the
 29 of the whole run and record, which found all 20 record items passing,
 every recorded figure of ``mca_eco3`` equal to the run's::
 
