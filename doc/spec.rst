@@ -1152,9 +1152,19 @@ count. The core half now marks such a command as orphaned when it sees the
 APB reset, in one flip-flop, ``orphaned``, and gives it no acknowledge when
 it ends. A command written after the reset raises the request again, and
 the core starts it only once the orphan has ended, so its acknowledge is
-its own. The older command is executed once, which the interface allows,
-and the newer one waits for it. A log clear that meets an orphan is
-handled the same way.
+its own. A log clear that meets an orphan is handled the same way.
+
+The APB half clears the request at the first ``pclk`` edge of its reset,
+and the clear reaches the core half two ``clk`` edges later through the
+request synchronizer, so the request can still read high there when the
+orphan ends. While the core half sees the APB reset with the request
+high, it clears ``armed``, as a core reset does, and it takes a request
+again only once it has seen it low. A command written before ``presetn``
+fell is therefore taken at most once: it runs once if it started before
+the core half saw the reset, and is dropped otherwise, which the
+interface allows. It counts in ``CMD_DROPPED`` only if it runs and is not
+accepted, and then once (Korhogo-MCA interface, section 9). The newer
+command waits for the older one. The disarm adds no flip-flop.
 
 A scrubber offer now stands only in the cycle after its visit (cycle v+3
 for a visit in the idle slot of cycle v), in which the log takes it if it
@@ -1271,6 +1281,14 @@ every run                      ``ID`` must read 0x4D43_02nn at the start
                                while seven other lanes keep the bank busy, and give one response
                                and no count. A RETRY meets a RETIRED tag. The counters are read
                                after each case and the credits at the end
+``+test=apb_reset``            ends with a sweep of 40 steps: ``presetn`` falls at each twentieth
+                               of a ``pclk`` period over the two ``pclk`` cycles after the
+                               completion of a ``CMD`` write and stays low for four to seven more
+                               ``pclk`` cycles. The write is a retire of a granted tag, a release
+                               of the last set bit of a RETIRED tag, or a retire naming a bank
+                               that does not exist. A retire or release that runs must leave
+                               ``CMD_DROPPED`` unchanged, and the missing bank's retire adds at
+                               most one. ``+test=command_reset`` runs the sweep alone
 runs with RETRY traffic        in ``+test=core_reset``, ``+test=apb_reset``, ``+test=random`` and
                                ``+test=fill`` the ack senders follow each RETRY with the copy's ack
                                again, right behind it on its lane, and that ack is a RETRY again

@@ -218,7 +218,7 @@ index 75be815..b3e5ed8 100644
    end
  
 diff --git a/rtl/mca_regs_core.sv b/rtl/mca_regs_core.sv
-index 36d0bd0..983c63e 100644
+index c04d97d..87b8545 100644
 --- a/rtl/mca_regs_core.sv
 +++ b/rtl/mca_regs_core.sv
 @@ -17,6 +17,7 @@ module mca_regs_core
@@ -512,7 +512,7 @@ index d60b260..cf26058 100644
                     replace_percent != 0 && rng.chance(replace_percent)) begin
          current = make_request();
 diff --git a/tb/mca_tb.sv b/tb/mca_tb.sv
-index 64ba754..e955e0f 100644
+index 001bc02..2261401 100644
 --- a/tb/mca_tb.sv
 +++ b/tb/mca_tb.sv
 @@ -199,6 +199,7 @@ module mca_tb;
@@ -557,7 +557,7 @@ index 64ba754..e955e0f 100644
    task automatic print_figure(string name, real value);
      $display("FIGURE %s %0.3f", name, value);
    endtask
-@@ -1367,7 +1385,7 @@ module mca_tb;
+@@ -1501,7 +1519,7 @@ module mca_tb;
      u_apb.expect_read(REG_CMD, 32'h0, "CMD read");
      u_apb.expect_read(REG_STATUS, 32'h1, "STATUS when idle");
      for (int i = 0; i < 5; i++) begin
@@ -566,7 +566,7 @@ index 64ba754..e955e0f 100644
        u_apb.expect_error(1'b0, unmapped[i], 32'h0, "unmapped read");
        u_apb.expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF, "unmapped write");
      end
-@@ -1893,7 +1911,20 @@ module mca_tb;
+@@ -2027,7 +2045,20 @@ module mca_tb;
      u_ack.auto_ack    = 1'b0;
      u_req.mask_kind   = u_req.MASK_SINGLE;
      u_req.live_cap    = total;
@@ -587,7 +587,7 @@ index 64ba754..e955e0f 100644
      while (model.live_tags != total && cycle < 20000) @(posedge clk);
      wait_cycles(100);
      u_req.generate_on = 1'b0;
-@@ -1913,7 +1944,7 @@ module mca_tb;
+@@ -2047,7 +2078,7 @@ module mca_tb;
      wait_cycles(50);
      check_free_tags("twelve tags free in one bank");
  
@@ -596,7 +596,7 @@ index 64ba754..e955e0f 100644
      count_before = u_req.handshakes;
      seen_count   = count_before;
      previous     = -1;
-@@ -1941,6 +1972,9 @@ module mca_tb;
+@@ -2075,6 +2106,9 @@ module mca_tb;
        for (int d = 0; d < DESTS; d++)
          if (model.state[tag] != TAG_FREE && model.pending[tag][d]) u_ack.push_ack(tag, d, ACK_OK, 0);
      finish_checks("one_bank");
@@ -606,7 +606,7 @@ index 64ba754..e955e0f 100644
      $display("FIGURE cycles %0d", cycle);
    endtask
  
-@@ -1987,6 +2021,9 @@ module mca_tb;
+@@ -2121,6 +2155,9 @@ module mca_tb;
      model.exact_order = 1'b1;
      u_rsp.set_ready(100);
  
@@ -616,7 +616,7 @@ index 64ba754..e955e0f 100644
      // one free tag in the whole block
      fill_all_tags();
      tag = (model.num_banks / 2) * TAGS_PER_BANK + 17;
-@@ -2385,6 +2422,9 @@ module mca_tb;
+@@ -2519,6 +2556,9 @@ module mca_tb;
      // counters off zero and a logged tag through a long core reset
      long_core_reset();
  
@@ -626,7 +626,7 @@ index 64ba754..e955e0f 100644
      // every tag in use, one more request waiting
      u_req.live_cap    = total + 1;
      u_req.generate_on = 1'b1;
-@@ -2441,6 +2481,303 @@ module mca_tb;
+@@ -2575,6 +2615,303 @@ module mca_tb;
      $display("FIGURE cycles %0d", cycle);
    endtask
  
@@ -930,7 +930,7 @@ index 64ba754..e955e0f 100644
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -2459,6 +2796,7 @@ module mca_tb;
+@@ -2594,6 +2931,7 @@ module mca_tb;
        "random":            begin watchdog = 80000;  test_random();            end
        "models":            begin watchdog = 40000;  test_models();            end
        "fill":              begin watchdog = 100000;  test_fill();              end
