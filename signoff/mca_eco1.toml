@@ -36,9 +36,9 @@ except = [
   "*.b0_retry*", "*.u_scrub.expired_valid*", "u_regs.u_core.orphaned*", "_108303_", "_108304_", "_108305_",
   "_110767_", "_110768_", "_110769_", "_115959_", "_115960_", "_115961_",
   "_115962_", "_115963_", "_117805_", "_117806_", "_117807_", "_123248_",
-  "_131582_", "_131588_", "_131589_", "_131735_", "_131736_", "_131737_",
-  "_131738_", "_131838_", "_131839_", "_131840_", "_131842_", "_131843_",
-  "_131844_", "_131845_", "_131846_", "_134189_", "_134190_", "_134191_",
+  "_131588_", "_131589_", "_131735_", "_131736_", "_131737_", "_131738_",
+  "_131838_", "_131839_", "_131840_", "_131842_", "_131843_", "_131844_",
+  "_131845_", "_131846_", "_134188_", "_134189_", "_134190_", "_134191_",
   "_134192_", "_134193_", "_134194_", "_134195_", "_134238_", "_134239_",
   "_134240_", "_134241_", "_141171_", "_141172_", "_141173_", "_141174_",
   "_141175_", "_141176_", "_141177_", "_141178_", "_141179_", "_141180_",
@@ -105,10 +105,10 @@ except = [
   "rebuffer12501", "rebuffer18402", "rebuffer18403", "rebuffer18414", "rebuffer2273", "rebuffer3495",
   "rebuffer4263", "rebuffer4371", "rebuffer4497", "rebuffer4631", "rebuffer4632", "rebuffer4664",
   "rebuffer4843", "rebuffer7620", "rebuffer7808", "rebuffer8882", "rebuffer8934", "rebuffer9196",
-  "spare_bank0_flop1", "spare_bank1_flop0", "spare_bank1_flop1", "spare_bank2_flop0", "spare_bank3_flop0", "spare_bank4_flop0",
-  "spare_bank5_flop1", "spare_bank6_flop0", "spare_bank6_flop1", "spare_bank7_flop0", "spare_bank7_flop1", "spare_bank8_flop0",
-  "spare_bank9_flop0", "u_regs.u_core.expired_taken[0]$_DFF_P_", "u_regs.u_core.expired_taken[1]$_DFF_P_", "u_regs.u_core.expired_taken[2]$_DFF_P_", "u_regs.u_core.expired_taken[3]$_DFF_P_", "u_regs.u_core.expired_taken[4]$_DFF_P_",
-  "u_regs.u_core.expired_taken[5]$_DFF_P_", "u_regs.u_core.expired_taken[6]$_DFF_P_", "u_regs.u_core.expired_taken[7]$_DFF_P_", "u_regs.u_core.expired_taken[8]$_DFF_P_", "u_regs.u_core.expired_taken[9]$_DFF_P_",
+  "spare_bank0_flop1", "spare_bank1_flop0", "spare_bank1_flop1", "spare_bank2_flop0", "spare_bank2_flop1", "spare_bank3_flop0",
+  "spare_bank4_flop0", "spare_bank5_flop1", "spare_bank6_flop0", "spare_bank6_flop1", "spare_bank7_flop0", "spare_bank7_flop1",
+  "spare_bank8_flop0", "spare_bank9_flop0", "u_regs.u_core.expired_taken[0]$_DFF_P_", "u_regs.u_core.expired_taken[1]$_DFF_P_", "u_regs.u_core.expired_taken[2]$_DFF_P_", "u_regs.u_core.expired_taken[3]$_DFF_P_",
+  "u_regs.u_core.expired_taken[4]$_DFF_P_", "u_regs.u_core.expired_taken[5]$_DFF_P_", "u_regs.u_core.expired_taken[6]$_DFF_P_", "u_regs.u_core.expired_taken[7]$_DFF_P_", "u_regs.u_core.expired_taken[8]$_DFF_P_", "u_regs.u_core.expired_taken[9]$_DFF_P_",
 ]
 
 # The revision's own bar: at most 2% of the start's 124,037 placed standard

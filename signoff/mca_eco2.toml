@@ -38,17 +38,17 @@ except = [
   "_131725_", "_131726_", "_131727_", "_131728_", "_131729_", "_131731_",
   "_131732_", "_131733_", "_131734_", "_131801_", "_131802_", "_131803_",
   "_131804_", "_131806_", "_131807_", "_134260_", "_158420_", "_180145_",
-  "_180146_", "mca_eco1_g470", "mca_eco1_g471", "mca_eco1_g473", "mca_eco1_g474", "mca_eco1_g476",
-  "mca_eco1_g478", "mca_eco1_g479", "mca_eco1_g480", "mca_eco1_g481", "mca_eco1_g484", "mca_eco1_g485",
-  "mca_eco1_inv34",
+  "_180146_", "mca_eco1_g463", "mca_eco1_g465", "mca_eco1_g467", "mca_eco1_g468", "mca_eco1_g469",
+  "mca_eco1_g472", "mca_eco1_g473", "mca_eco1_g474", "mca_eco1_g475", "mca_eco1_g477", "mca_eco1_g478",
+  "mca_eco1_inv32",
 ]
 
-# The revision's own bar: at most 2% of the start's 125,178 placed standard
+# The revision's own bar: at most 2% of the start's 125,238 placed standard
 # cells (taps, fillers and SRAMs aside) added, removed, resized or moved.
 [[goal]]
 figure = "instance_changes"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 2503
+max    = 2504
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -31,21 +31,21 @@ start  = "build/mca_eco2/final/mca.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "mca_eco3 is a functional change on the routed layout of mca_eco2"
 except = [
-  "u_regs.u_apb.irq_reserve_enable*", "u_regs.u_apb.reserve_copy*", "u_regs.u_core.snapshot_reserve*", "_108471_", "_109481_", "_131712_",
-  "_131730_", "_131805_", "_131847_", "_131848_", "_131849_", "_131850_",
-  "_131851_", "_134271_", "mca_eco1_g486", "mca_eco1_g487", "mca_eco1_g488", "mca_eco1_g489",
-  "mca_eco1_g490", "mca_eco1_g491", "mca_eco2_g55", "mca_eco2_g56", "mca_eco2_g57", "mca_eco2_g58",
-  "mca_eco2_g59", "mca_eco2_g60", "mca_eco2_g61", "mca_eco2_g69", "mca_eco2_g70", "mca_eco2_g71",
-  "mca_eco2_g72", "mca_eco2_g73", "mca_eco2_g74", "mca_eco2_g76", "mca_eco2_g77", "mca_eco2_g78",
-  "mca_eco2_g79", "mca_eco2_g80", "mca_eco2_g81", "mca_eco2_g82", "mca_eco2_g83",
+  "u_regs.u_apb.irq_reserve_enable*", "u_regs.u_apb.reserve_copy*", "u_regs.u_core.snapshot_reserve*", "_108471_", "_131712_", "_131730_",
+  "_131805_", "_131847_", "_131848_", "_131849_", "_131850_", "_131851_",
+  "_134271_", "mca_eco1_g479", "mca_eco1_g480", "mca_eco1_g481", "mca_eco1_g482", "mca_eco1_g483",
+  "mca_eco1_g484", "mca_eco2_g57", "mca_eco2_g58", "mca_eco2_g59", "mca_eco2_g60", "mca_eco2_g61",
+  "mca_eco2_g62", "mca_eco2_g63", "mca_eco2_g71", "mca_eco2_g72", "mca_eco2_g73", "mca_eco2_g74",
+  "mca_eco2_g75", "mca_eco2_g76", "mca_eco2_g77", "mca_eco2_g78", "mca_eco2_g79", "mca_eco2_g80",
+  "mca_eco2_g81", "mca_eco2_g83", "mca_eco2_g84", "mca_eco2_g85", "mca_eco2_g86",
 ]
 
-# The revision's own bar: at most 2% of the start's 125,273 placed standard
+# The revision's own bar: at most 2% of the start's 125,332 placed standard
 # cells (taps, fillers and SRAMs aside) added, removed, resized or moved.
 [[goal]]
 figure = "instance_changes"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 2505
+max    = 2506
 
 # ----------------------------------------------------------------------------
 # Modes
