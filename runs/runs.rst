@@ -48,6 +48,10 @@ r21  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28
 r21  mca_eco1 on r21 (clean)  eco route  +15.8  0       +13.3  0         0    n/a
 r21  mca_eco2 on r21 eco1     eco route  +15.5  0       +12.0  0         0    n/a
 r21  mca_eco3 on r21 eco2     eco route  +15.4  0       +12.0  0         0    n/a
+r22  10 banks, 102,865 cells  eco        +25.6  0       +15.0  0         0    28,241 (60%)
+r22  mca_eco1 on r22 (clean)  eco route  +6.5   0       +14.8  0         0    n/a
+r22  mca_eco2 on r22 eco1     eco route  +6.5   0       +8.4   0         0    n/a
+r22  mca_eco3 on r22 eco2     eco route  +6.5   0       +8.5   0         0    n/a
 ===  =======================  =========  =====  ======  =====  ========  ===  ============
 
 The hold figure of r02 is at the slow corner with ideal clocks, before any
@@ -95,3 +99,7 @@ flow runs that mended what it found.
   runs of the revisions.
 * r21_signoff.rst: make signoff on a clean checkout, the three revisions
   with the mends signed off and recorded.
+* r22_command_rerun.rst: the command taken twice after an APB reset, the
+  mend of the hand-off in every revision, its testbench sweep, and make
+  signoff on a clean checkout with the three revisions signed off and
+  recorded.

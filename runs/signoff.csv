@@ -20,53 +20,53 @@ mca_eco1,bench_acks_per_bank_cycle,1.599
 mca_eco1,bench_cycles,7692
 mca_eco1,bench_last_ack_latency_cycles,8
 mca_eco1,bench_requests_per_cycle,1
-mca_eco1,cell_area_um2,18964.2
+mca_eco1,cell_area_um2,18968
 mca_eco1,core_area_um2,46904.2
 mca_eco1,die_area_um2,48832
 mca_eco1,excepted_endpoints,988
 mca_eco1,exceptions,9
-mca_eco1,hold_slack_ns,0.013273
-mca_eco1,instance_changes,2045
+mca_eco1,hold_slack_ns,0.013568
+mca_eco1,instance_changes,2107
 mca_eco1,max_delays_ns,5.8
 mca_eco1,period_ns,0.8
-mca_eco1,power_mw,285.734
-mca_eco1,setup_slack_ns,0.027355
-mca_eco1,synth_cells,101746
-mca_eco1,timed_endpoints,103932
-mca_eco1,wire_length_um,1.01081e+06
+mca_eco1,power_mw,285.741
+mca_eco1,setup_slack_ns,0.015252
+mca_eco1,synth_cells,101707
+mca_eco1,timed_endpoints,103930
+mca_eco1,wire_length_um,1.0103e+06
 mca_eco2,bench_acks_per_bank_cycle,1.599
 mca_eco2,bench_cycles,7692
 mca_eco2,bench_last_ack_latency_cycles,8
 mca_eco2,bench_requests_per_cycle,1
-mca_eco2,cell_area_um2,18976.8
+mca_eco2,cell_area_um2,18980.5
 mca_eco2,core_area_um2,46904.2
 mca_eco2,die_area_um2,48832
 mca_eco2,excepted_endpoints,1004
 mca_eco2,exceptions,9
-mca_eco2,hold_slack_ns,0.011929
-mca_eco2,instance_changes,175
+mca_eco2,hold_slack_ns,0.007968
+mca_eco2,instance_changes,174
 mca_eco2,max_delays_ns,5.8
 mca_eco2,period_ns,0.8
-mca_eco2,power_mw,285.756
-mca_eco2,setup_slack_ns,0.028218
-mca_eco2,synth_cells,101790
-mca_eco2,timed_endpoints,103980
-mca_eco2,wire_length_um,1.01421e+06
+mca_eco2,power_mw,285.763
+mca_eco2,setup_slack_ns,0.015241
+mca_eco2,synth_cells,101803
+mca_eco2,timed_endpoints,103978
+mca_eco2,wire_length_um,1.01368e+06
 mca_eco3,bench_acks_per_bank_cycle,1.599
 mca_eco3,bench_cycles,7692
 mca_eco3,bench_last_ack_latency_cycles,8
 mca_eco3,bench_requests_per_cycle,1
-mca_eco3,cell_area_um2,18979.9
+mca_eco3,cell_area_um2,18984.6
 mca_eco3,core_area_um2,46904.2
 mca_eco3,die_area_um2,48832
 mca_eco3,excepted_endpoints,1008
 mca_eco3,exceptions,9
-mca_eco3,hold_slack_ns,0.011958
-mca_eco3,instance_changes,105
+mca_eco3,hold_slack_ns,0.008034
+mca_eco3,instance_changes,116
 mca_eco3,max_delays_ns,5.8
 mca_eco3,period_ns,0.8
-mca_eco3,power_mw,285.761
-mca_eco3,setup_slack_ns,0.028401
-mca_eco3,synth_cells,101708
-mca_eco3,timed_endpoints,103992
-mca_eco3,wire_length_um,1.01486e+06
+mca_eco3,power_mw,285.77
+mca_eco3,setup_slack_ns,0.015247
+mca_eco3,synth_cells,101718
+mca_eco3,timed_endpoints,103990
+mca_eco3,wire_length_um,1.01454e+06
